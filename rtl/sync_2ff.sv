@@ -1,0 +1,17 @@
+// Two-stage synchronizer wrapper
+
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  // capture the asynchronous input, then let it resolve
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q <= stage1;
+  end
+
+endmodule
