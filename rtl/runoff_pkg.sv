@@ -6,8 +6,8 @@ package runoff_pkg;
   localparam int TOF_TAPS = 3;
 
   // word lengths, set by the fixed-point error analysis in model/wordlength.py
-  localparam int FRAC_BITS = 12;
-  localparam int GUARD_BITS = 2;
+  localparam int FRAC_BITS = 13;
+  localparam int GUARD_BITS = 1;
 
   // formats
   localparam int PIX_W = 16;

@@ -1,0 +1,238 @@
+Runoff-OSEM interface
+=====================
+
+This is what you see at the ports of ``runoff`` and of its lane partition
+``runoff_lane``. It is complete enough to verify the block from its ports,
+and it gives the outcome wherever two requests meet on one resource. The
+arithmetic behind each ratio is in the specification (doc/plan.rst).
+
+Top-level ports
+---------------
+
+=================  =====  =====  =================================================
+Port               Dir    Width  Use
+=================  =====  =====  =================================================
+``clk``            in     1      core clock, 1.0 GHz (100 MHz in scan shift)
+``rst_n``          in     1      reset, asserted low at any time, released
+                                 through a synchronizer
+``img_tdata``      in     128    image or configuration beat
+``img_tvalid``     in     1
+``img_tready``     out    1
+``img_tuser``      in     1      1 on every configuration beat
+``img_tlast``      in     1      last beat of a view or of a packet
+``prm_tdata``      in     32     [15:0] prompt count, [31:16] additive term
+``prm_tvalid``     in     1
+``prm_tready``     out    1
+``prm_tlast``      in     1      not used (views are framed by count)
+``rat_tdata``      out    32     ratio, IEEE single precision
+``rat_tvalid``     out    1
+``rat_tready``     in     1
+``rat_tlast``      out    1      last ratio of a view
+``test_mode``      in     1      0 in ``func``, 1 in ``shift``
+``scan_en``        in     1      0 in ``func``, 1 in ``shift``
+``scan_in``        in     20     [4l+3:4l] the chains of lane l, [19:16] the top's
+``scan_out``       out    20     same split
+``mbist_start``    in     1      asynchronous; a rising edge requests the test
+``mbist_done``     out    1      test finished, held until reset
+``mbist_fail``     out    1      a compare failed, held until reset
+=================  =====  =====  =================================================
+
+Every input is captured in a register beside its pin and every output is
+driven from one. The three streams follow AXI4-Stream: a transfer happens on
+an edge where valid and ready are both 1, and a valid beat is held until it is
+taken. The image and prompt sources must be independent of each other, because
+the block may hold either back while it waits for the other.
+
+Image stream
+------------
+
+One image beat carries two neighbouring pixels of each slice:
+
+==================  ============================
+Bits                Content
+==================  ============================
+[32l+15 : 32l]      pixel (i, j) of slice l
+[32l+31 : 32l+16]   pixel (i + 1, j) of slice l
+==================  ============================
+
+Beats run along a row (i = 0, 2, ..., 126), and rows run from j = 0 to 127, so
+a view is 8,192 beats with ``img_tuser`` = 0 and ``img_tlast`` on the last. An
+image beat starts a view when it is the first image beat after reset or after
+an image beat with ``img_tlast``.
+
+Configuration packets
+---------------------
+
+A configuration packet has ``img_tuser`` = 1 on every beat and ``img_tlast``
+on its last beat. It has 1 + ``TOF_TAPS`` beats (four with three taps).
+
+=========  ============  ===================================================
+Beat       Bits          Field
+=========  ============  ===================================================
+0          [15:0]        t = tan(θ/2), signed Q1.15
+0          [31:16]       s = sin θ, signed Q1.15
+0          [35:32]       additive scale k, 0 to 15
+0          [39:36]       lane enable mask, bit l enables lane l
+0          [127:40]      ignored
+1 + k      [16q+15:16q]  weight w[q][k] of tap k at sub-position q = 0 to 7,
+                         unsigned, value divided by 65536
+=========  ============  ===================================================
+
+A packet is well formed when it has exactly 1 + ``TOF_TAPS`` beats with
+``img_tlast`` only on the last, \|t\| ≤ 13574, \|s\| ≤ 23171 (\|θ\| ≤ 45°) and a
+mask that is not zero. Any other packet is malformed and is discarded whole,
+so it changes nothing. A packet ends at its ``img_tlast`` beat. An image beat
+that arrives while a packet is open ends that packet as malformed and is
+itself taken as image data.
+
+A packet may arrive at any time, between views or during one. Its settings
+apply from the first view that starts after its last beat. A view uses the
+settings of the last well-formed packet before it, so views without packets
+keep their settings. After reset the settings are t = s = 0, all weights 0,
+k = 0 and mask 4'b1111.
+
+Prompt and ratio streams
+------------------------
+
+For each view the block takes one prompt entry per ratio and gives one ratio
+per entry, both in this order:
+
+1. ray (output row) 0 to 127,
+2. TOF bin 0 to 15 within the ray,
+3. enabled lane in ascending order.
+
+A view with n enabled lanes therefore has 2,048·n entries and ratios.
+``rat_tlast`` is 1 on the view's last ratio. ``prm_tlast`` is ignored, and a
+mismatch between ``prm_tlast`` and the count is not reported.
+
+The ratio of an entry with prompt P and additive term A, paired with bin B of
+its view and lane, is P / (B + A·2^k) rounded to nearest even, or +0.0 when P
+or B + A·2^k is zero.
+
+The block starts a view's ratios only when their prompt entries have arrived.
+It can hold 2,048 entries, so the prompt source may run up to a full
+four-lane view ahead of the ratios.
+
+Reset
+-----
+
+While ``rst_n`` is low and for at least four cycles after it is seen high
+(after two synchronizer stages), the block is in reset. In reset,
+``img_tready``, ``prm_tready`` and ``rat_tvalid`` are 0, so no port accepts or
+gives a transfer, and every clock gate is open. A reset discards every view,
+packet, prompt and ratio in flight and returns the settings to their reset
+values. The memory test's done and fail flags are cleared. A beat that waits
+on ``img_tvalid`` or ``prm_tvalid`` when reset ends is taken on the first edge
+at which ``tready`` is 1.
+
+The block has one clock domain, so there is no reset of a domain alone.
+
+Memory test
+-----------
+
+A rising edge on ``mbist_start`` (after a two-stage synchronizer) starts the
+memory test if the block is idle: no view, packet, prompt or ratio in flight
+and no transfer pending on a stream port. Otherwise the request is ignored and
+not remembered.
+
+The test runs March C- on SRAM n of every lane and, for n < 4, on prompt FIFO
+SRAM n of the top, for n = 0 to 11, 2,560 cycles each, 30,720 cycles in all.
+``mbist_done`` then rises, and ``mbist_fail`` is 1 if any compare failed. Both
+hold until the next reset. From the start of the test until the next reset,
+``img_tready`` and ``prm_tready`` stay 0 and ``rat_tvalid`` stays 0, because
+the test has overwritten every memory.
+
+Lane ports
+----------
+
+``runoff_lane`` has no parameters. Every input is captured in a register
+beside its pin, and every output is driven from one.
+
+=================  =====  =====  =================================================
+Port               Dir    Width  Use
+=================  =====  =====  =================================================
+``clk``            in     1      clock
+``rst_n``          in     1      synchronous reset from a top register
+``run_wr``         in     1      1 after edge A: the write side fires at edge A+3
+``run_rd``         in     1      1 after edge A: the read side fires at edge A+3
+``pix_valid``      in     1      a beat for this lane, taken by the write side
+                                 at edge A+3
+``pix_sov``        in     1      with ``pix_valid``: first beat of a view
+``pix_set``        in     1      with ``pix_sov``: the view's coefficient set
+``pix_data``       in     32     [15:0] pixel (i, j), [31:16] pixel (i + 1, j)
+``cfg_valid``      in     1      coefficient write
+``cfg_addr``       in     7      [6] set, [5:0] register (table below)
+``cfg_data``       in     16
+``bin_valid``      out    1      a finished bin
+``bin_data``       out    24     bins in order view, ray 0 to 127, bin 0 to 15
+``room``           out    1      the top may send beats; after it falls the
+                                 lane still takes 6 more
+``busy``           out    1      a view is in flight in this lane
+``set_free``       out    2      bit p: no view that uses set p is in flight
+``run_wr_req``     out    1      the write side has work without new beats
+``run_rd_req``     out    1      the read side has work
+``mbist_en``       in     1      memory test active
+``mbist_sel``      in     4      SRAM under test, 0 to 11 (bank = sel / 3)
+``mbist_ce``       in     1
+``mbist_we``       in     1
+``mbist_addr``     in     8
+``mbist_data``     in     1      background bit, written to all 64 bits
+``mbist_check``    in     1      compare this read on the next edge
+``mbist_fail``     out    1      a compare in this lane failed
+``test_mode``      in     1
+``scan_en``        in     1
+``scan_in``        in     4
+``scan_out``       out    4
+=================  =====  =====  =================================================
+
+The coefficient registers of one set:
+
+=====================  ======================================
+Register               Content
+=====================  ======================================
+0                      t, signed Q1.15
+1                      s, signed Q1.15
+2 + q·TOF_TAPS + k     weight w[q][k]
+=====================  ======================================
+
+The top drives ``run_wr``, ``run_rd`` and ``pix_*`` from registers. A beat
+sent after edge A comes with ``run_wr`` after the same edge. The lane captures
+both in its port registers at A+1 and in its second registers at A+2, and the
+second ``run_*`` register drives the side's clock gate, so the side fires at
+A+3 and takes the beat then. A side treats an edge at which it has nothing to
+do as a bubble, so the top may give extra edges. The lane asks for edges with
+``run_wr_req`` and ``run_rd_req`` and keeps them high until its pipelines are
+empty. Every gate is also open while ``rst_n`` is low, and while ``test_mode``
+or ``scan_en`` is 1.
+
+Where requests meet
+-------------------
+
+======================================  =============================================
+Case                                    Outcome
+======================================  =============================================
+A write and a read for one SRAM of the  The read goes first. The write waits in
+rotation buffer in one cycle            the staging buffer and goes in the next
+                                        cycle in which that SRAM is not read.
+A staging buffer that holds words       The lane lowers ``room`` early enough that
+                                        it never overflows, and the top stops
+                                        sending beats.
+A write into a ring slot whose row is   Cannot happen: ``room`` keeps the write
+still to be read                        side within the ring depth of the read
+                                        side's row.
+A prompt FIFO write and read in one     The read goes first. The write waits in a
+bank in one cycle                       holding buffer and goes in the next cycle
+                                        without a conflict on its bank.
+A packet for a set that a view in       The decoder holds ``img_tready`` low until
+flight still uses                       no view that uses the set is in flight in
+                                        any lane or in the merge, then writes it.
+Two packets between views               The second replaces the first.
+A packet during a view                  It applies from the next view.
+Back-pressure on the ratio port         The ratio pipeline stops taking bins, the
+                                        merge fills, the read sides stop, the
+                                        rings fill and ``img_tready`` falls.
+                                        Nothing is lost.
+A stream transfer during reset          None is accepted or given.
+``mbist_start`` during traffic          Ignored; traffic goes on unchanged.
+Traffic after the memory test           Not accepted until the next reset.
+======================================  =============================================
