@@ -1,0 +1,3 @@
+# Lane placement
+
+source [file join [file dirname [info script]] .. common place.tcl]

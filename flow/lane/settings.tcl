@@ -1,0 +1,35 @@
+# Lane layout settings
+
+# floorplan
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set sram_master fakeram_256x64
+set sram_pin_channel 15.12
+set macro_halo 2.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pins {clk test_mode scan_en scan_in* scan_out*}
+set band_layer M6
+set band_share [expr {1.0 / 3.0}]
+
+# scan
+set scan_enable_port scan_en
+set scan_chains 4
+set scan_first_port 0
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set scan_band 5.4
+set sync_first_stage {*sync*stage1*}

@@ -1,0 +1,3 @@
+# Top placement
+
+source [file join [file dirname [info script]] .. common place.tcl]

@@ -1,0 +1,45 @@
+# Top layout settings
+
+# floorplan
+set aspect_ratio 2.0
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set lane_master runoff_lane
+set lane_channel 12.0
+set west_strip 40.0
+set strip_density_limit 0.70
+set sram_master fakeram_256x64
+set sram_pin_channel 15.12
+set macro_halo 2.0
+set lane_halo 1.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pins {img_* prm_* rst_n}
+set east_pins {rat_*}
+set south_pins {test_mode scan_en scan_in* scan_out* mbist_*}
+
+# scan
+set scan_enable_port scan_en
+set scan_chains 4
+set scan_first_port 16
+set scan_band 5.4
+set sync_first_stage {*sync*stage1*}
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 2.0 pitch 25.0 offset 0.0}
+set m9_strap {width 1.6 spacing 2.0 pitch 50.0 offset 0.0}
+set bump_pitch 50.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
