@@ -1,0 +1,802 @@
+// Runoff-OSEM top-level testbench
+
+module runoff_tb;
+
+  import runoff_pkg::*;
+
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_RATIOS = 65536;
+  localparam int MAX_VIEWS = 16;
+  localparam int RESET_EDGES = 16;
+  localparam int MID_RESET_EDGES = 10;
+  localparam int SETTLE_EDGES = 4;
+  localparam int HOLD_EDGES = 4;
+  localparam longint QUIET_LIMIT = 20000;
+  localparam longint CYCLE_LIMIT = 200000;
+  localparam int ERROR_LIMIT = 10;
+  localparam int DRAIN_EDGES = 500;
+  localparam longint MBIST_CYCLES = 30720;
+  localparam longint MBIST_SLACK = 280;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // clock
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns * 0.5ns) clk = ~clk;
+  end
+
+  // design under test
+  logic rst_n = 1'b0;
+  logic [127:0] img_tdata = '0;
+  logic img_tvalid = 1'b0;
+  logic img_tuser = 1'b0;
+  logic img_tlast = 1'b0;
+  logic img_tready;
+  logic [31:0] prm_tdata = '0;
+  logic prm_tvalid = 1'b0;
+  logic prm_tlast = 1'b0;
+  logic prm_tready;
+  logic [31:0] rat_tdata;
+  logic rat_tvalid;
+  logic rat_tlast;
+  logic rat_tready = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+  logic mbist_start = 1'b0;
+  logic mbist_done;
+  logic mbist_fail;
+
+  runoff dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .img_tdata  (img_tdata),
+    .img_tvalid (img_tvalid),
+    .img_tuser  (img_tuser),
+    .img_tlast  (img_tlast),
+    .img_tready (img_tready),
+    .prm_tdata  (prm_tdata),
+    .prm_tvalid (prm_tvalid),
+    .prm_tlast  (prm_tlast),
+    .prm_tready (prm_tready),
+    .rat_tdata  (rat_tdata),
+    .rat_tvalid (rat_tvalid),
+    .rat_tlast  (rat_tlast),
+    .rat_tready (rat_tready),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done (mbist_done),
+    .mbist_fail (mbist_fail)
+  );
+
+  // case data
+  string test_name = "";
+  string case_root = "tests/cases";
+  string case_name = "";
+  logic [131:0] image_words [MAX_BEATS];
+  logic [35:0] prompt_words [MAX_RATIOS];
+  logic [35:0] ratio_words [MAX_RATIOS];
+  int image_total = 0;
+  int prompt_total = 0;
+  int ratio_total = 0;
+  int view_total = 0;
+  int view_first_beat [MAX_VIEWS];
+  int view_last_beat [MAX_VIEWS];
+  int view_ratio_start [MAX_VIEWS];
+  int view_ratio_end [MAX_VIEWS];
+  logic [3:0] view_mask [MAX_VIEWS];
+  longint view_end_cycle [MAX_VIEWS];
+
+  // sources and sink
+  bit image_enable = 1'b0;
+  bit prompt_enable = 1'b0;
+  bit image_restart = 1'b0;
+  bit prompt_restart = 1'b0;
+  bit image_taken = 1'b0;
+  bit prompt_taken = 1'b0;
+  int image_index = 0;
+  int prompt_index = 0;
+  int ratio_index = 0;
+  int image_limit = 0;
+  int prompt_limit = 0;
+  bit gaps = 1'b0;
+  int image_gap = 0;
+  int prompt_gap = 0;
+  int ready_mode = READY_ALWAYS;
+  int stall_left = 0;
+
+  // monitor state
+  longint cycle = 0;
+  longint release_cycle = 0;
+  longint last_ratio_cycle = 0;
+  longint quiet_cycles = 0;
+  longint image_held_cycles = 0;
+  longint boundary_held_cycles = 0;
+  int reset_low_edges = 0;
+  int release_edges = 0;
+  bit armed = 1'b0;
+  bit rat_pending = 1'b0;
+  logic [32:0] rat_pending_word = '0;
+  bit ports_closed = 1'b0;
+  bit mbist_allowed = 1'b0;
+  bit mbist_seen_done = 1'b0;
+  longint mbist_done_cycle = 0;
+  bit quiet_allowed = 1'b0;
+  bit measure_hold = 1'b0;
+  int errors = 0;
+  bit finished = 1'b0;
+  int seed = 1;
+
+  // end the run with its verdict
+  task automatic finish_bench();
+    longint gap;
+    longint widest;
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0 && test_name == "workload") begin
+      widest = 0;
+      for (int v = 1; v < view_total; v++) begin
+        gap = view_end_cycle[v] - view_end_cycle[v - 1];
+        if (gap > widest)
+          widest = gap;
+      end
+      $display("FIGURE view_cycles %0d", widest);
+      $display("FIGURE cycles %0d", last_ratio_cycle - release_cycle);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors in test %s)", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic report_error(input string message);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT)
+      finish_bench();
+  endtask
+
+  // convert an IEEE single word for printing
+  function automatic real single_value(input logic [31:0] word);
+    real magnitude;
+    int exponent;
+    exponent = int'(word[30:23]);
+    magnitude = real'(word[22:0]) / 8388608.0;
+    if (exponent == 0)
+      exponent = 1;
+    else
+      magnitude = magnitude + 1.0;
+    for (int step = exponent; step < 127; step++)
+      magnitude = magnitude * 0.5;
+    for (int step = 127; step < exponent; step++)
+      magnitude = magnitude * 2.0;
+    return word[31] ? -magnitude : magnitude;
+  endfunction
+
+  // describe a ratio position
+  function automatic string locate(input int index);
+    int view;
+    int lanes;
+    int local_index;
+    int ray;
+    int bin;
+    int slot;
+    int lane;
+    view = 0;
+    while (view < view_total - 1 && index >= view_ratio_end[view])
+      view++;
+    lanes = 0;
+    for (int l = 0; l < 4; l++)
+      lanes += int'(view_mask[view][l]);
+    if (lanes == 0)
+      lanes = 1;
+    local_index = index - view_ratio_start[view];
+    ray = local_index / (16 * lanes);
+    bin = (local_index / lanes) % 16;
+    slot = local_index % lanes;
+    lane = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (view_mask[view][l]) begin
+        if (slot == 0) begin
+          lane = l;
+          break;
+        end
+        slot--;
+      end
+    end
+    return $sformatf("index %0d: view %0d, ray %0d, bin %0d, lane %0d", index, view, ray, bin, lane);
+  endfunction
+
+  // split the case into views and find each view's lanes
+  task automatic parse_views(input bit first_view_only);
+    logic [3:0] mask;
+    logic [3:0] pending_mask;
+    bit pending;
+    bit packet_open;
+    bit in_view;
+    int packet_beats;
+    logic [127:0] head;
+    logic [131:0] word;
+    int t_value;
+    int s_value;
+    int lanes;
+
+    mask = 4'b1111;
+    pending_mask = 4'b0000;
+    pending = 1'b0;
+    packet_open = 1'b0;
+    in_view = 1'b0;
+    packet_beats = 0;
+    head = '0;
+    view_total = 0;
+    for (int b = 0; b < image_total; b++) begin
+      word = image_words[b];
+      if (word[128]) begin
+        if (!packet_open) begin
+          packet_open = 1'b1;
+          packet_beats = 0;
+          head = word[127:0];
+        end
+        packet_beats++;
+        if (word[129]) begin
+          t_value = int'($signed(head[15:0]));
+          s_value = int'($signed(head[31:16]));
+          if (packet_beats == PKT_BEATS && head[39:36] != 4'b0000
+              && t_value <= T_LIMIT && t_value >= -T_LIMIT
+              && s_value <= S_LIMIT && s_value >= -S_LIMIT) begin
+            pending = 1'b1;
+            pending_mask = head[39:36];
+          end
+          packet_open = 1'b0;
+        end
+      end else begin
+        packet_open = 1'b0;
+        if (!in_view) begin
+          if (view_total == MAX_VIEWS) begin
+            report_error($sformatf("case %s has more than %0d views", case_name, MAX_VIEWS));
+            finish_bench();
+            return;
+          end
+          in_view = 1'b1;
+          if (pending)
+            mask = pending_mask;
+          pending = 1'b0;
+          view_first_beat[view_total] = b;
+          view_mask[view_total] = mask;
+        end
+        if (word[129]) begin
+          in_view = 1'b0;
+          view_last_beat[view_total] = b;
+          view_total++;
+        end
+      end
+    end
+
+    // match the image views with the ratio views
+    begin
+      int ratio_views;
+      ratio_views = 0;
+      for (int n = 0; n < ratio_total; n++) begin
+        if (ratio_words[n][32]) begin
+          if (ratio_views < MAX_VIEWS) begin
+            view_ratio_start[ratio_views] = (ratio_views == 0) ? 0 : view_ratio_end[ratio_views - 1];
+            view_ratio_end[ratio_views] = n + 1;
+          end
+          ratio_views++;
+        end
+      end
+      if (in_view || ratio_views != view_total || ratio_total == 0
+          || view_ratio_end[view_total - 1] != ratio_total) begin
+        report_error($sformatf("case %s: %0d complete image views but %0d ratio views", case_name, view_total, ratio_views));
+        finish_bench();
+        return;
+      end
+    end
+    for (int v = 0; v < view_total; v++) begin
+      lanes = 0;
+      for (int l = 0; l < 4; l++)
+        lanes += int'(view_mask[v][l]);
+      if (view_ratio_end[v] - view_ratio_start[v] != 2048 * lanes)
+        report_error($sformatf("case %s view %0d: %0d ratios, but its settings enable lanes %b",
+                               case_name, v, view_ratio_end[v] - view_ratio_start[v], view_mask[v]));
+    end
+
+    // keep only the first view
+    if (first_view_only) begin
+      view_total = 1;
+      image_total = view_last_beat[0] + 1;
+      prompt_total = view_ratio_end[0];
+      ratio_total = view_ratio_end[0];
+    end
+  endtask
+
+  // read one case's vectors
+  task automatic load_case(input string name, input bit first_view_only);
+    string folder;
+    int file;
+    int fields;
+    folder = {case_root, "/", name};
+    case_name = name;
+    file = $fopen({folder, "/count.txt"}, "r");
+    if (file == 0) begin
+      report_error($sformatf("cannot open %s/count.txt", folder));
+      finish_bench();
+      return;
+    end
+    fields = $fscanf(file, "%d %d %d", image_total, prompt_total, ratio_total);
+    $fclose(file);
+    if (fields != 3 || image_total < 1 || image_total > MAX_BEATS || prompt_total < 1 || prompt_total > MAX_RATIOS
+        || ratio_total < 1 || ratio_total > MAX_RATIOS || prompt_total != ratio_total) begin
+      report_error($sformatf("%s/count.txt is malformed or out of range", folder));
+      finish_bench();
+      return;
+    end
+    $readmemh({folder, "/img.hex"}, image_words, 0, image_total - 1);
+    $readmemh({folder, "/prm.hex"}, prompt_words, 0, prompt_total - 1);
+    $readmemh({folder, "/rat.hex"}, ratio_words, 0, ratio_total - 1);
+    parse_views(first_view_only);
+    if (finished)
+      return;
+    $display("case %s: %0d beats, %0d prompts, %0d ratios, %0d views", folder, image_total, prompt_total,
+             ratio_total, view_total);
+    for (int v = 0; v < view_total; v++) begin
+      $display("  view %0d: beats %0d to %0d, ratios %0d to %0d, lanes %b", v, view_first_beat[v], view_last_beat[v],
+               view_ratio_start[v], view_ratio_end[v] - 1, view_mask[v]);
+      view_end_cycle[v] = 0;
+    end
+  endtask
+
+  // check one ratio
+  task automatic check_ratio();
+    logic [32:0] expected;
+    int view;
+    if (ratio_index >= ratio_total) begin
+      report_error($sformatf("extra ratio 0x%08h (rat_tlast %0d) after all %0d ratios", rat_tdata, rat_tlast, ratio_total));
+      return;
+    end
+    expected = ratio_words[ratio_index][32:0];
+    if (rat_tdata !== expected[31:0])
+      report_error($sformatf("ratio mismatch at %s: expected 0x%08h (%g), got 0x%08h (%g)", locate(ratio_index),
+                             expected[31:0], single_value(expected[31:0]), rat_tdata, single_value(rat_tdata)));
+    if (rat_tlast !== expected[32])
+      report_error($sformatf("rat_tlast mismatch at %s: expected %0d, got %0d", locate(ratio_index), expected[32], rat_tlast));
+    if (expected[32]) begin
+      view = 0;
+      while (view < view_total - 1 && ratio_index >= view_ratio_end[view])
+        view++;
+      view_end_cycle[view] = cycle;
+      if (view > 0)
+        $display("cycle %0d: view %0d of %s complete, %0d ratios checked, %0d cycles after view %0d", cycle, view,
+                 case_name, ratio_index + 1, cycle - view_end_cycle[view - 1], view - 1);
+      else
+        $display("cycle %0d: view %0d of %s complete, %0d ratios checked", cycle, view, case_name, ratio_index + 1);
+    end
+    last_ratio_cycle = cycle;
+    ratio_index++;
+  endtask
+
+  // monitor every edge
+  always @(posedge clk) begin
+    bit closed;
+    bit settling;
+    bit image_fire;
+    bit prompt_fire;
+    bit ratio_fire;
+
+    if (!finished) begin
+      cycle++;
+      if (!rst_n) begin
+        reset_low_edges++;
+        release_edges = 0;
+      end else begin
+        reset_low_edges = 0;
+        if (release_edges < 1000000)
+          release_edges++;
+      end
+      if (reset_low_edges > SETTLE_EDGES)
+        armed = 1'b1;
+      settling = !rst_n && reset_low_edges <= SETTLE_EDGES;
+      closed = (!rst_n && reset_low_edges > SETTLE_EDGES) || (rst_n && release_edges <= HOLD_EDGES);
+
+      image_fire = img_tvalid && img_tready;
+      prompt_fire = prm_tvalid && prm_tready;
+      ratio_fire = rat_tvalid && rat_tready;
+
+      if (armed && closed) begin
+        // hold every handshake off during reset
+        if (img_tready || prm_tready || rat_tvalid) begin
+          if (rst_n)
+            report_error($sformatf("handshake open %0d edges after rst_n rose: img_tready %0d prm_tready %0d rat_tvalid %0d",
+                                   release_edges, img_tready, prm_tready, rat_tvalid));
+          else
+            report_error($sformatf("handshake open %0d edges into reset: img_tready %0d prm_tready %0d rat_tvalid %0d",
+                                   reset_low_edges, img_tready, prm_tready, rat_tvalid));
+        end
+        rat_pending = 1'b0;
+      end else if (armed) begin
+        // keep a stalled ratio stable
+        if (rat_pending && !settling && rst_n) begin
+          if (!rat_tvalid)
+            report_error($sformatf("rat_tvalid fell before the ratio at %s was taken", locate(ratio_index)));
+          else if ({rat_tlast, rat_tdata} !== rat_pending_word)
+            report_error($sformatf("ratio at %s changed while stalled: was 0x%09h, now 0x%09h", locate(ratio_index),
+                                   rat_pending_word, {rat_tlast, rat_tdata}));
+        end
+        rat_pending = rat_tvalid && !rat_tready;
+        rat_pending_word = {rat_tlast, rat_tdata};
+
+        // count transfers
+        if (image_fire) begin
+          image_index++;
+          image_taken = 1'b1;
+        end
+        if (prompt_fire) begin
+          prompt_index++;
+          prompt_taken = 1'b1;
+        end
+        if (ratio_fire)
+          check_ratio();
+        if (measure_hold && img_tvalid && !img_tready && image_index > 0) begin
+          if (image_words[image_index][128] || image_words[image_index - 1][128] || image_words[image_index - 1][129])
+            boundary_held_cycles++;
+          else
+            image_held_cycles++;
+        end
+
+        // keep the ports shut during the memory test
+        if (ports_closed && (img_tready || prm_tready || rat_tvalid))
+          report_error($sformatf("port open after the memory test started: img_tready %0d prm_tready %0d rat_tvalid %0d",
+                                 img_tready, prm_tready, rat_tvalid));
+      end
+
+      // check the memory test flags
+      if (armed && !settling) begin
+        if (mbist_fail)
+          report_error("mbist_fail is set");
+        if (mbist_done && !mbist_allowed)
+          report_error("mbist_done is set without an accepted memory test");
+        if (mbist_allowed && mbist_seen_done && !mbist_done)
+          report_error("mbist_done fell before reset");
+        if (mbist_allowed && mbist_done && !mbist_seen_done) begin
+          mbist_seen_done = 1'b1;
+          mbist_done_cycle = cycle;
+        end
+      end
+
+      // watch for a stall and for a runaway run
+      if (image_fire || prompt_fire || ratio_fire || quiet_allowed)
+        quiet_cycles = 0;
+      else
+        quiet_cycles++;
+      if (quiet_cycles > QUIET_LIMIT) begin
+        report_error($sformatf("time-out: no transfer for %0d cycles (beat %0d of %0d, prompt %0d of %0d, ratio %0d of %0d, img_tready %0d prm_tready %0d rat_tvalid %0d)",
+                               QUIET_LIMIT, image_index, image_total, prompt_index, prompt_total, ratio_index, ratio_total,
+                               img_tready, prm_tready, rat_tvalid));
+        finish_bench();
+      end
+      if (cycle > CYCLE_LIMIT) begin
+        report_error($sformatf("time-out: run passed %0d cycles (ratio %0d of %0d)", CYCLE_LIMIT, ratio_index, ratio_total));
+        finish_bench();
+      end
+    end
+  end
+
+  // pick the gap length of a source
+  function automatic int next_gap();
+    int draw;
+    draw = int'($urandom_range(0, 9999));
+    if (draw < 800)
+      return int'($urandom_range(1, 4));
+    if (draw < 806)
+      return int'($urandom_range(20, 120));
+    return 0;
+  endfunction
+
+  // drive the sources and the sink between edges
+  always @(negedge clk) begin
+    int draw;
+
+    if (!finished) begin
+      // image source
+      if (img_tvalid && !image_taken && !image_restart) begin
+        img_tvalid = 1'b1;
+      end else if (image_enable && image_index < image_limit && !(gaps && image_gap > 0)) begin
+        img_tvalid = 1'b1;
+        img_tlast = image_words[image_index][129];
+        img_tuser = image_words[image_index][128];
+        img_tdata = image_words[image_index][127:0];
+      end else begin
+        img_tvalid = 1'b0;
+        if (image_gap > 0)
+          image_gap--;
+      end
+      if (gaps && image_gap == 0 && img_tvalid)
+        image_gap = next_gap();
+      image_restart = 1'b0;
+      image_taken = 1'b0;
+
+      // prompt source
+      if (prm_tvalid && !prompt_taken && !prompt_restart) begin
+        prm_tvalid = 1'b1;
+      end else if (prompt_enable && prompt_index < prompt_limit && !(gaps && prompt_gap > 0)) begin
+        prm_tvalid = 1'b1;
+        prm_tlast = prompt_words[prompt_index][32];
+        prm_tdata = prompt_words[prompt_index][31:0];
+      end else begin
+        prm_tvalid = 1'b0;
+        if (prompt_gap > 0)
+          prompt_gap--;
+      end
+      if (gaps && prompt_gap == 0 && prm_tvalid)
+        prompt_gap = next_gap();
+      prompt_restart = 1'b0;
+      prompt_taken = 1'b0;
+
+      // ratio sink
+      if (ready_mode == READY_LOW) begin
+        rat_tready = 1'b0;
+      end else if (ready_mode == READY_RANDOM) begin
+        if (stall_left > 0) begin
+          stall_left--;
+          rat_tready = 1'b0;
+        end else begin
+          draw = int'($urandom_range(0, 9999));
+          if (draw < 500) begin
+            stall_left = int'($urandom_range(1, 3)) - 1;
+            rat_tready = 1'b0;
+          end else if (draw < 507) begin
+            stall_left = int'($urandom_range(50, 300)) - 1;
+            rat_tready = 1'b0;
+          end else begin
+            rat_tready = 1'b1;
+          end
+        end
+      end else begin
+        rat_tready = 1'b1;
+      end
+    end
+  end
+
+  // step to a quarter period after the next edge
+  task automatic tick(input int edges);
+    repeat (edges) begin
+      @(posedge clk);
+      #(period_ns * 0.25ns);
+    end
+  endtask
+
+  // start both sources from the first entry
+  task automatic restart_sources();
+    image_index = 0;
+    prompt_index = 0;
+    ratio_index = 0;
+    image_restart = 1'b1;
+    prompt_restart = 1'b1;
+    image_gap = 0;
+    prompt_gap = 0;
+  endtask
+
+  // reset, then release with the sources already presenting
+  task automatic reset_block(input int edges);
+    rst_n = 1'b0;
+    tick(edges);
+    restart_sources();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("cycle %0d: rst_n released after %0d edges", cycle, edges);
+  endtask
+
+  task automatic wait_ratios(input int count);
+    while (ratio_index < count)
+      tick(1);
+  endtask
+
+  // let the block finish, then look for leftovers
+  task automatic final_drain();
+    wait_ratios(ratio_total);
+    ready_mode = READY_ALWAYS;
+    gaps = 1'b0;
+    tick(DRAIN_EDGES);
+    if (image_index != image_total)
+      report_error($sformatf("only %0d of %0d image beats were taken", image_index, image_total));
+    if (prompt_index != prompt_total)
+      report_error($sformatf("only %0d of %0d prompts were taken", prompt_index, prompt_total));
+    if (measure_hold)
+      $display("image source held back for %0d cycles inside views and %0d at packets and view starts",
+               image_held_cycles, boundary_held_cycles);
+    $display("cycle %0d: all %0d ratios checked, drain quiet for %0d cycles", cycle, ratio_total, DRAIN_EDGES);
+    finish_bench();
+  endtask
+
+  // stream one whole case
+  task automatic start_case(input string name, input bit first_view_only);
+    load_case(name, first_view_only);
+    image_limit = image_total;
+    prompt_limit = prompt_total;
+    image_enable = 1'b1;
+    prompt_enable = 1'b1;
+    reset_block(RESET_EDGES);
+  endtask
+
+  // make sure the case holds both kinds of zero ratio
+  task automatic count_zero_ratios();
+    int zero_prompts;
+    int zero_denominators;
+    zero_prompts = 0;
+    zero_denominators = 0;
+    for (int n = 0; n < ratio_total; n++) begin
+      if (prompt_words[n][15:0] == 16'd0)
+        zero_prompts++;
+      else if (ratio_words[n][31:0] == 32'd0)
+        zero_denominators++;
+    end
+    $display("case %s: %0d ratios with a zero prompt, %0d with a zero denominator", case_name, zero_prompts,
+             zero_denominators);
+    if (zero_prompts == 0 || zero_denominators == 0)
+      report_error($sformatf("case %s lacks a zero prompt or a zero denominator", case_name));
+  endtask
+
+  task automatic pulse_mbist_start();
+    mbist_start = 1'b1;
+    tick(4);
+    mbist_start = 1'b0;
+  endtask
+
+  task automatic run_idle();
+    longint stop_cycle;
+    start_case("idle", 1'b0);
+    image_limit = view_first_beat[1] + 3000;
+    while (image_index < image_limit)
+      tick(1);
+    prompt_enable = 1'b0;
+    ready_mode = READY_LOW;
+    stop_cycle = cycle;
+    $display("cycle %0d: sources stopped at beat %0d, prompt %0d, ratio %0d; rat_tready low", cycle, image_index,
+             prompt_index, ratio_index);
+    tick(1000);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime / 1ns));
+    tick(5000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime / 1ns));
+    image_limit = image_total;
+    prompt_enable = 1'b1;
+    ready_mode = READY_ALWAYS;
+    $display("cycle %0d: sources resumed after %0d cycles", cycle, cycle - stop_cycle);
+    final_drain();
+  endtask
+
+  task automatic run_drain();
+    start_case("drain", 1'b0);
+    for (int v = 0; v < view_total; v++) begin
+      image_limit = view_last_beat[v] + 1;
+      prompt_limit = view_ratio_end[v];
+      $display("cycle %0d: sending view %0d alone", cycle, v);
+      wait_ratios(view_ratio_end[v]);
+    end
+    final_drain();
+  endtask
+
+  task automatic run_reset();
+    start_case("reset_pre", 1'b0);
+    while (image_index < 10000 || ratio_index == 0)
+      tick(1);
+    $display("cycle %0d: reset in traffic at beat %0d, prompt %0d, ratio %0d", cycle, image_index, prompt_index,
+             ratio_index);
+    rst_n = 1'b0;
+    tick(MID_RESET_EDGES);
+    $display("cycle %0d: %0d ratios of reset_pre matched before the reset", cycle, ratio_index);
+    load_case("reset", 1'b0);
+    image_limit = image_total;
+    prompt_limit = prompt_total;
+    restart_sources();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("cycle %0d: rst_n released, first beat and prompt presented at once", cycle);
+    final_drain();
+  endtask
+
+  task automatic run_mbist();
+    longint start_cycle;
+    load_case("drain", 1'b1);
+    image_limit = image_total;
+    prompt_limit = prompt_total;
+    reset_block(RESET_EDGES);
+    tick(20);
+    mbist_allowed = 1'b1;
+    start_cycle = cycle;
+    $display("cycle %0d: pulsing mbist_start with the block idle", cycle);
+    pulse_mbist_start();
+    tick(16);
+    ports_closed = 1'b1;
+    quiet_allowed = 1'b1;
+    image_enable = 1'b1;
+    prompt_enable = 1'b1;
+    while (!mbist_seen_done && cycle - start_cycle <= MBIST_CYCLES + MBIST_SLACK)
+      tick(1);
+    if (!mbist_seen_done) begin
+      report_error($sformatf("time-out: mbist_done not set %0d cycles after mbist_start", MBIST_CYCLES + MBIST_SLACK));
+      finish_bench();
+    end
+    $display("cycle %0d: mbist_done after %0d cycles", cycle, mbist_done_cycle - start_cycle);
+    if (mbist_done_cycle - start_cycle < MBIST_CYCLES)
+      report_error($sformatf("memory test ended after %0d cycles, short of %0d", mbist_done_cycle - start_cycle, MBIST_CYCLES));
+    tick(200);
+    ports_closed = 1'b0;
+    mbist_allowed = 1'b0;
+    mbist_seen_done = 1'b0;
+    quiet_allowed = 1'b0;
+    $display("cycle %0d: ports stayed shut; resetting", cycle);
+    reset_block(RESET_EDGES);
+    final_drain();
+  endtask
+
+  task automatic run_mbist_mid();
+    start_case("mbist_mid", 1'b0);
+    while (image_index < view_first_beat[0] + 4000)
+      tick(1);
+    $display("cycle %0d: pulsing mbist_start in traffic at beat %0d", cycle, image_index);
+    pulse_mbist_start();
+    final_drain();
+  endtask
+
+  // choose the run
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("runoff_tb: test %s, clock period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": begin
+        measure_hold = 1'b1;
+        start_case("workload", 1'b0);
+        final_drain();
+      end
+      "zeroden": begin
+        measure_hold = 1'b1;
+        load_case("zeroden", 1'b0);
+        count_zero_ratios();
+        image_limit = image_total;
+        prompt_limit = prompt_total;
+        image_enable = 1'b1;
+        prompt_enable = 1'b1;
+        reset_block(RESET_EDGES);
+        final_drain();
+      end
+      "partial", "sweep", "config": begin
+        measure_hold = 1'b1;
+        start_case(test_name, 1'b0);
+        final_drain();
+      end
+      "backpressure": begin
+        gaps = 1'b1;
+        ready_mode = READY_RANDOM;
+        start_case("backpressure", 1'b0);
+        final_drain();
+      end
+      "idle": run_idle();
+      "drain": run_drain();
+      "reset": run_reset();
+      "mbist": run_mbist();
+      "mbist_mid": run_mbist_mid();
+      default: begin
+        report_error($sformatf("unknown test '%s'", test_name));
+        finish_bench();
+      end
+    endcase
+  end
+
+endmodule
