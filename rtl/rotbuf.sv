@@ -402,14 +402,14 @@ module rotbuf
   endfunction
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    ring_word_live_check: assert property (@(posedge clk) disable iff (!rst_n)
+    ring_word_live_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !read_ce[b] || ring_word_live(tag_view[b], tag_row[b], tag_group[b], pop_view, pop_row, pop_group));
   end
 
   // data read at one edge is still waiting for its capture unless the read side fires at the next
-  read_capture_check: assert property (@(posedge clk) disable iff (!rst_n) !(|access_issued) || rd_fire);
+  read_capture_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|access_issued) || rd_fire);
 
-  staging_overflow_check: assert property (@(posedge clk_wr) disable iff (!rst_n)
+  staging_overflow_check: assert property (@(posedge clk_wr) disable iff (rst_n !== 1'b1)
     !(push && !pop && staging_count == (POINTER_W + 1)'(STAGING_DEPTH)));
 
 endmodule

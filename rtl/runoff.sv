@@ -343,7 +343,7 @@ module runoff
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[3:0]),
-    .scan_out  ()
+    .scan_out  (scan_out[3:0])
   );
 
   runoff_lane u_lane1 (
@@ -376,7 +376,7 @@ module runoff
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[7:4]),
-    .scan_out  ()
+    .scan_out  (scan_out[7:4])
   );
 
   runoff_lane u_lane2 (
@@ -409,7 +409,7 @@ module runoff
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[11:8]),
-    .scan_out  ()
+    .scan_out  (scan_out[11:8])
   );
 
   runoff_lane u_lane3 (
@@ -442,10 +442,10 @@ module runoff
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[15:12]),
-    .scan_out  ()
+    .scan_out  (scan_out[15:12])
   );
 
-  // Tie the scan outputs low. The chains are stitched after placement.
-  assign scan_out = '0;
+  // Tie the top's own scan outputs low. Its chains are stitched after placement.
+  assign scan_out[19:16] = '0;
 
 endmodule

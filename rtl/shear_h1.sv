@@ -345,9 +345,9 @@ module shear_h1
   assign busy = s1_valid || s2_valid || out_valid || (emit_state == EMIT_START ? start_ok : read_ready);
 
   // check that a view starts on a row boundary
-  view_start_check: assert property (@(posedge clk) !rst_n || !beat_start || (in_col == 6'd0 && in_row == 7'd0));
+  view_start_check: assert property (@(posedge clk) rst_n !== 1'b1 || !beat_start || (in_col == 6'd0 && in_row == 7'd0));
 
   // check that no write overtakes a pair still to be read
-  overflow_check: assert property (@(posedge clk) !rst_n || !s2_valid || (occupancy < 9'sd32));
+  overflow_check: assert property (@(posedge clk) rst_n !== 1'b1 || !s2_valid || (occupancy < 9'sd32));
 
 endmodule

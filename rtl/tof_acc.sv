@@ -249,6 +249,6 @@ module tof_acc
   assign busy = s1_valid || s2_valid || s3_valid || out_valid || (flush_count != 2'd0);
 
   // check that a ray emits nothing until the previous ray has flushed
-  flush_check: assert property (@(posedge clk) !rst_n || !emit || (flush_count == 2'd0));
+  flush_check: assert property (@(posedge clk) rst_n !== 1'b1 || !emit || (flush_count == 2'd0));
 
 endmodule
