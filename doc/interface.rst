@@ -137,8 +137,10 @@ not remembered.
 
 The test runs March C- on SRAM n of every lane and, for n < 4, on prompt FIFO
 SRAM n of the top, for n = 0 to 11, 2,560 cycles each, 30,720 cycles in all.
-``mbist_done`` then rises, and ``mbist_fail`` is 1 if any compare failed. Both
-hold until the next reset. From the start of the test until the next reset,
+``mbist_done`` then rises, at most 40 cycles after the test's 30,720 cycles
+counted from the rising edge of ``mbist_start``, and ``mbist_fail`` is 1 if any
+compare failed. Both hold until the next reset. Only an edge counts, so a
+``mbist_start`` held high from a busy time into an idle one starts nothing. From the start of the test until the next reset,
 ``img_tready`` and ``prm_tready`` stay 0 and ``rat_tvalid`` stays 0, because
 the test has overwritten every memory.
 

@@ -21,6 +21,7 @@ class Case:
         self.expected = []
         self.current = model.Settings()
         self.prompt_tlast = "view"
+        self.large_additive = None
 
     # beats are (tuser, tlast, words[8])
 
@@ -159,6 +160,8 @@ def build_reset_pre(case):
 
 
 def build_reset(case):
+    # the first view after reset has no packet, so it runs on the reset settings
+    case.view()
     simple_case(case, [-5, 33], [0, 6], 0b1111)
 
 
@@ -212,11 +215,16 @@ def build_zeroden(case):
 
 
 def build_drain(case):
-    simple_case(case, [45, 0, -45], [2, 5, 1], 0b1111)
+    # lane 0 is left out of the later views, so that the merge starts a ray on another lane
+    for degrees, k, mask in zip([45, 0, -45], [2, 5, 1], [0b1111, 0b0110, 0b1010]):
+        case.packet(case.settings(degrees, k, mask))
+        case.view()
 
 
 def build_mbist_mid(case):
-    simple_case(case, [15, -35], [3, 2], 0b1111)
+    # the second view's largest additive terms at k = 15 give denominators of 2^31 and more
+    case.large_additive = 1
+    simple_case(case, [15, -35], [3, 15], 0b1111)
 
 
 BUILDERS = {
@@ -244,6 +252,11 @@ def make_prompts(case, views):
         # zero prompts and zero additive terms, so that P = 0 and D = 0 both occur
         prompts[case.rng.random(total) < 0.3] = 0
         additive[case.rng.random(total) < 0.5] = 0
+    if case.large_additive is not None:
+        # set a fifth of one view's additive terms to the largest value
+        first = sum(counts[:case.large_additive])
+        chosen = case.rng.random(counts[case.large_additive]) < 0.2
+        additive[first:first + counts[case.large_additive]][chosen] = 0xFFFF
     last = np.zeros(total, dtype=np.int64)
     if case.prompt_tlast == "random":
         last[case.rng.random(total) < 0.001] = 1

@@ -9,7 +9,11 @@ module runoff_tb;
   localparam int MAX_VIEWS = 16;
   localparam int RESET_EDGES = 16;
   localparam int MID_RESET_EDGES = 10;
-  localparam int SETTLE_EDGES = 4;
+  // Outputs are judged only after four edges of the first reset, because a
+  // netlist starts from a random state. Every port is registered, so the
+  // first edge after a later fall of rst_n may still complete a transfer.
+  localparam int ARM_EDGES = 4;
+  localparam int SETTLE_EDGES = 1;
   localparam int HOLD_EDGES = 4;
   localparam longint QUIET_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 200000;
@@ -17,6 +21,7 @@ module runoff_tb;
   localparam int DRAIN_EDGES = 500;
   localparam longint MBIST_CYCLES = 30720;
   localparam longint MBIST_SLACK = 280;
+  localparam int MBIST_REQUEST_EDGES = 1000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW = 1;
@@ -370,8 +375,9 @@ module runoff_tb;
     end
     expected = ratio_words[ratio_index][32:0];
     if (rat_tdata !== expected[31:0])
-      report_error($sformatf("ratio mismatch at %s: expected 0x%08h (%g), got 0x%08h (%g)", locate(ratio_index),
-                             expected[31:0], single_value(expected[31:0]), rat_tdata, single_value(rat_tdata)));
+      report_error($sformatf("ratio mismatch at %s: expected 0x%08h (%g), got 0x%08h (%g); prompt %0d, additive %0d",
+                             locate(ratio_index), expected[31:0], single_value(expected[31:0]), rat_tdata,
+                             single_value(rat_tdata), prompt_words[ratio_index][15:0], prompt_words[ratio_index][31:16]));
     if (rat_tlast !== expected[32])
       report_error($sformatf("rat_tlast mismatch at %s: expected %0d, got %0d", locate(ratio_index), expected[32], rat_tlast));
     if (expected[32]) begin
@@ -407,7 +413,7 @@ module runoff_tb;
         if (release_edges < 1000000)
           release_edges++;
       end
-      if (reset_low_edges > SETTLE_EDGES)
+      if (reset_low_edges > ARM_EDGES)
         armed = 1'b1;
       settling = !rst_n && reset_low_edges <= SETTLE_EDGES;
       closed = (!rst_n && reset_low_edges > SETTLE_EDGES) || (rst_n && release_edges <= HOLD_EDGES);
@@ -506,7 +512,8 @@ module runoff_tb;
     return 0;
   endfunction
 
-  // drive the sources and the sink between edges
+  // Drive the sources and the sink on the falling edge, so that port
+  // registers behind clock gates never race the bench.
   always @(negedge clk) begin
     int draw;
 
@@ -650,12 +657,6 @@ module runoff_tb;
       report_error($sformatf("case %s lacks a zero prompt or a zero denominator", case_name));
   endtask
 
-  task automatic pulse_mbist_start();
-    mbist_start = 1'b1;
-    tick(4);
-    mbist_start = 1'b0;
-  endtask
-
   task automatic run_idle();
     longint stop_cycle;
     start_case("idle", 1'b0);
@@ -708,6 +709,7 @@ module runoff_tb;
     final_drain();
   endtask
 
+  // start the memory test with a long request, so that a start taken on the falling edge ends late
   task automatic run_mbist();
     longint start_cycle;
     load_case("drain", 1'b1);
@@ -717,17 +719,19 @@ module runoff_tb;
     tick(20);
     mbist_allowed = 1'b1;
     start_cycle = cycle;
-    $display("cycle %0d: pulsing mbist_start with the block idle", cycle);
-    pulse_mbist_start();
-    tick(16);
+    $display("cycle %0d: raising mbist_start for %0d cycles with the block idle", cycle, MBIST_REQUEST_EDGES);
+    mbist_start = 1'b1;
+    tick(20);
     ports_closed = 1'b1;
     quiet_allowed = 1'b1;
     image_enable = 1'b1;
     prompt_enable = 1'b1;
+    tick(MBIST_REQUEST_EDGES - 20);
+    mbist_start = 1'b0;
     while (!mbist_seen_done && cycle - start_cycle <= MBIST_CYCLES + MBIST_SLACK)
       tick(1);
     if (!mbist_seen_done) begin
-      report_error($sformatf("time-out: mbist_done not set %0d cycles after mbist_start", MBIST_CYCLES + MBIST_SLACK));
+      report_error($sformatf("time-out: mbist_done not set %0d cycles after mbist_start rose", MBIST_CYCLES + MBIST_SLACK));
       finish_bench();
     end
     $display("cycle %0d: mbist_done after %0d cycles", cycle, mbist_done_cycle - start_cycle);
@@ -743,12 +747,23 @@ module runoff_tb;
     final_drain();
   endtask
 
+  // hold the request from mid-view until the block is idle, then send the next view
   task automatic run_mbist_mid();
     start_case("mbist_mid", 1'b0);
+    image_limit = view_last_beat[0] + 1;
+    prompt_limit = view_ratio_end[0];
     while (image_index < view_first_beat[0] + 4000)
       tick(1);
-    $display("cycle %0d: pulsing mbist_start in traffic at beat %0d", cycle, image_index);
-    pulse_mbist_start();
+    $display("cycle %0d: raising mbist_start in traffic at beat %0d", cycle, image_index);
+    mbist_start = 1'b1;
+    wait_ratios(view_ratio_end[0]);
+    tick(200);
+    $display("cycle %0d: lowering mbist_start with the block idle", cycle);
+    mbist_start = 1'b0;
+    tick(200);
+    $display("cycle %0d: sending the remaining views", cycle);
+    image_limit = image_total;
+    prompt_limit = prompt_total;
     final_drain();
   endtask
 
