@@ -1,0 +1,183 @@
+# Runoff-OSEM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+LANE := runoff_lane
+TOP := runoff
+
+# Sources, as the design descriptions list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(1))
+LANE_RTL := $(call design_files,designs/$(LANE).json,files)
+TOP_RTL := $(call design_files,designs/$(TOP).json,files)
+
+# Kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+cell_libs = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+LIB_SLOW := $(call cell_libs,SS) $(LIB_DIR)/fakeram_256x64.lib
+
+include tools/tools.mk
+
+.PHONY: all help cases bench signoff-fn mutants synth synth-lane synth-top counts \
+  equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane floorplan-top \
+  place-top early-lane early-top \
+  check-floorplan sim ci clean
+
+all: synth
+
+help:
+	@echo "cases          vectors from the reference model into tests/cases"
+	@echo "signoff-fn     sign-off of design and bench at both levels"
+	@echo "mutants        sign-off mutants at the top"
+	@echo "synth-lane     synthesis of the lane"
+	@echo "synth-top      synthesis of the top, lanes as black boxes"
+	@echo "counts         cell counts of both levels and the total"
+	@echo "equiv-lane     equivalence of the lane netlist with its RTL"
+	@echo "place-lane     lane layout through global placement"
+	@echo "abstract-lane  lane abstract for the top"
+	@echo "lane           lane layout to GDS, with its abstract and timing views"
+	@echo "place-top      top layout through global placement"
+	@echo "early-lane     early sign-off of the placed lane"
+	@echo "early-top      early sign-off of the top netlist"
+	@echo "sim TEST=name  one bench run in the four-state simulator"
+	@echo "ci             what continuous integration runs"
+
+# Vectors
+CASES_STAMP := $(BUILD)/cases/done
+cases: $(CASES_STAMP)
+$(CASES_STAMP): $(wildcard model/*.py) rtl/runoff_pkg.sv
+	@mkdir -p $(dir $@)
+	python3 model/make_cases.py
+	@touch $@
+
+# Sign-off of the sources
+signoff-fn: $(CASES_STAMP)
+	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(BUILD)/signoff-fn/$(LANE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-fn/$(TOP)
+bench: signoff-fn
+
+mutants: $(CASES_STAMP)
+	signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/signoff-mutants/$(TOP)
+
+# Synthesis
+SYNTH_LANE := $(BUILD)/synth/$(LANE)/$(LANE).v
+SYNTH_TOP := $(BUILD)/synth/$(TOP)/$(TOP).v
+LANE_SLOW_LIB := $(BUILD)/$(LANE)/$(LANE)_slow.lib
+
+synth: synth-lane synth-top
+synth-lane: $(SYNTH_LANE)
+synth-top: $(SYNTH_TOP)
+
+$(SYNTH_LANE): $(LANE_RTL) constraints/$(LANE)_func.sdc tools/synth.tcl
+	$(call synthesize,$(LANE),$(dir $@),constraints/$(LANE)_func.sdc,,,$(LANE_RTL))
+
+$(SYNTH_TOP): $(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl $(wildcard $(LANE_SLOW_LIB))
+	$(call synthesize,$(TOP),$(dir $@),constraints/$(TOP)_func.sdc,$(LANE),$(wildcard $(LANE_SLOW_LIB)),$(TOP_RTL))
+
+counts: $(SYNTH_LANE) $(SYNTH_TOP)
+	@lane=$$(awk '$$3 == "cells" { print $$1; exit }' $(BUILD)/synth/$(LANE)/cells.rpt); \
+	top=$$(awk '$$3 == "cells" { print $$1; exit }' $(BUILD)/synth/$(TOP)/cells.rpt); \
+	echo "lane $$lane cells, top $$top cells (lanes as boxes), total $$((4 * lane + top - 4))"
+
+# Equivalence of the synthesized lane
+equiv-lane: $(SYNTH_LANE)
+	$(call equivalence,$(LANE),$(SYNTH_LANE),$(BUILD)/synth/$(LANE)/stages,$(BUILD)/equiv/$(LANE)-synth,$(LANE_RTL))
+
+# Layout, one session and checkpoint a stage. A stage script stands in
+# flow/lane or flow/top, or in flow/common where both levels share it.
+LANE_RESULTS := $(BUILD)/$(LANE)
+TOP_RESULTS := $(BUILD)/$(TOP)
+LANE_LEF := $(LANE_RESULTS)/$(LANE).lef
+LANE_LAYOUT_ENV := DESIGN=$(LANE) RESULTS=$(LANE_RESULTS) REPORTS=$(LANE_RESULTS)/reports \
+  NETLIST=$(SYNTH_LANE) SDC=constraints/$(LANE)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+TOP_LAYOUT_ENV := DESIGN=$(TOP) RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_RESULTS)/reports \
+  NETLIST=$(SYNTH_TOP) SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_SLOW_LIB)
+
+# $(call stage,DESIGN,CHECKPOINT,SCRIPT,PREREQUISITES,LEVEL,ENVIRONMENT)
+define stage
+$(BUILD)/$(1)/$(2).odb: $(3) $(4) flow/$(5)/settings.tcl flow/common/setup.tcl
+	$$(call layout,$(3),$(1),$(BUILD)/$(1)/logs/$(2).log,$(6))
+endef
+
+$(eval $(call stage,$(LANE),1_floorplan,flow/lane/floorplan.tcl,$(SYNTH_LANE) constraints/$(LANE)_func.sdc,lane,$(LANE_LAYOUT_ENV)))
+$(eval $(call stage,$(LANE),2_scan_swap,flow/common/scan_swap.tcl,$(LANE_RESULTS)/1_floorplan.odb,lane,$(LANE_LAYOUT_ENV)))
+$(eval $(call stage,$(LANE),3_tapcell,flow/common/tapcell.tcl,$(LANE_RESULTS)/2_scan_swap.odb,lane,$(LANE_LAYOUT_ENV)))
+$(eval $(call stage,$(LANE),4_pdn,flow/lane/pdn.tcl,$(LANE_RESULTS)/3_tapcell.odb,lane,$(LANE_LAYOUT_ENV)))
+$(eval $(call stage,$(LANE),5_place,flow/lane/place.tcl,$(LANE_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl,lane,$(LANE_LAYOUT_ENV)))
+
+$(eval $(call stage,$(TOP),1_floorplan,flow/top/floorplan.tcl,$(SYNTH_TOP) $(LANE_LEF) constraints/$(TOP)_func.sdc,top,$(TOP_LAYOUT_ENV)))
+$(eval $(call stage,$(TOP),2_scan_swap,flow/common/scan_swap.tcl,$(TOP_RESULTS)/1_floorplan.odb,top,$(TOP_LAYOUT_ENV)))
+$(eval $(call stage,$(TOP),3_tapcell,flow/common/tapcell.tcl,$(TOP_RESULTS)/2_scan_swap.odb,top,$(TOP_LAYOUT_ENV)))
+$(eval $(call stage,$(TOP),4_pdn,flow/top/pdn.tcl,$(TOP_RESULTS)/3_tapcell.odb,top,$(TOP_LAYOUT_ENV)))
+$(eval $(call stage,$(TOP),5_place,flow/top/place.tcl,$(TOP_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl,top,$(TOP_LAYOUT_ENV)))
+
+# Lane clock tree, routing and final views, repaired at the slow and fast corners
+LANE_REPAIR_ENV := $(LANE_LAYOUT_ENV) CORNERS="slow fast"
+$(eval $(call stage,$(LANE),6_cts,flow/lane/cts.tcl,$(LANE_RESULTS)/5_place.odb,lane,$(LANE_REPAIR_ENV)))
+$(eval $(call stage,$(LANE),7_groute,flow/lane/groute.tcl,$(LANE_RESULTS)/6_cts.odb,lane,$(LANE_REPAIR_ENV)))
+$(eval $(call stage,$(LANE),8_droute,flow/lane/droute.tcl,$(LANE_RESULTS)/7_groute.odb,lane,$(LANE_REPAIR_ENV)))
+$(eval $(call stage,$(LANE),final,flow/lane/final.tcl,$(LANE_RESULTS)/8_droute.odb flow/common/gds_merge.py flow/common/report.tcl,lane,$(LANE_REPAIR_ENV)))
+
+# Lane views for the top: from the placed lane while the top is planned, and
+# from the final lane (VIEW_STAGE=final) for hand-off. Each corner's timing
+# view is written in a session of its own.
+VIEW_STAGE ?= 5_place
+$(LANE_LEF): flow/lane/abstract.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb
+	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/abstract.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE))
+
+$(LANE_RESULTS)/$(LANE)_%.lib: flow/lane/timing_view.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb constraints/$(LANE)_func.sdc
+	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/timing_view_$*.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$*)
+
+LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
+
+floorplan-lane: $(LANE_RESULTS)/1_floorplan.odb
+place-lane: $(LANE_RESULTS)/5_place.odb
+abstract-lane: $(LANE_LEF)
+lane-views: $(LANE_VIEWS)
+lane: $(LANE_RESULTS)/final.odb
+	$(MAKE) lane-views VIEW_STAGE=final
+floorplan-top: $(TOP_RESULTS)/1_floorplan.odb
+place-top: $(TOP_RESULTS)/5_place.odb
+
+# Equivalence of the placed lane, scan stitched
+$(LANE_RESULTS)/5_place.v: $(LANE_RESULTS)/5_place.odb scripts/write_netlist.tcl
+	$(call layout_netlist,$<,$@,$(LANE_RESULTS)/logs/5_place_netlist.log)
+
+equiv-lane-place: $(LANE_RESULTS)/5_place.v
+	$(call equivalence,$(LANE),$<,$(BUILD)/synth/$(LANE)/stages,$(BUILD)/equiv/$(LANE)-place,$(LANE_RTL))
+
+# Early sign-off: constraints and taps on the placed lane, constraints on the
+# synthesized top
+early-lane: $(LANE_RESULTS)/5_place.odb
+	signoff run signoff/$(LANE).toml --early $(LANE_RESULTS)/5_place.def
+
+early-top: $(SYNTH_TOP)
+	signoff run signoff/$(TOP).toml --early $(SYNTH_TOP)
+
+# Floorplan and scan targets of the placed lane
+check-floorplan: $(LANE_RESULTS)/5_place.odb $(LANE_LEF)
+	tclsh scripts/check_floorplan.tcl $(LANE_RESULTS)
+
+# One bench run in the four-state simulator
+TEST ?= workload
+sim: $(CASES_STAMP)
+	@mkdir -p $(BUILD)/sim
+	@python3 -c 'import json; d = json.load(open("designs/$(TOP).json")); print("\n".join(["sim/fakeram_256x64.sv", "sim/ICGx1_ASAP7_75t_R.sv"] + d["files"] + d["bench"]["files"]))' > $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,runoff_tb,+test=$(TEST) +period_ns=1.0,$(BUILD)/sim/$(TEST).log)
+
+# Continuous integration
+ci: signoff-fn mutants place-lane equiv-lane-place early-lane early-top check-floorplan
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/equiv $(BUILD)/signoff-fn \
+	  $(BUILD)/signoff-mutants $(BUILD)/cases $(BUILD)/sim

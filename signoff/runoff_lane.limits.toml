@@ -1,0 +1,26 @@
+# Runoff-OSEM lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+# core clock, slow corner setup and fast corner hold
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# the lane's share of 3% per rail at 1.25 times the sustained power (2.4% at that power)
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"

@@ -1,0 +1,45 @@
+include = "signoff/runoff_lane.limits.toml"
+design = "designs/runoff_lane.json"
+
+[files]
+synth = "build/synth/runoff_lane/runoff_lane.v"
+def = "build/runoff_lane/final.def"
+gds = "build/runoff_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/runoff_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/runoff_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# The top keeps 0.55 ns of every cycle for its own registers and wires
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are put in after the floorplan and the first global placement"
+
+[power]
+workload = "test=workload"
