@@ -109,6 +109,10 @@ foreach {all name master status x y orient} [regexp -all -inline {\n\s*- (\S+) (
   if {$orient in {R90 R270 MXR90 MYR90}} {
     lassign [list $height $width] width height
   }
+  # Leave fillers out of the utilization
+  if {$class eq "CORE SPACER"} {
+    continue
+  }
   if {[lindex $class 0] eq "BLOCK"} {
     lappend macros [list $name $master $x $y $width $height $orient]
     set macro_area [expr {$macro_area + $width * $height}]

@@ -13,15 +13,77 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# Fence the flops that take an asynchronous input beside its pin. The reset
+# synchronizer would otherwise follow its thousands of loads to the middle
+# of the die, and the path from rst_n into its clears is a recovery check
+# within the pin's budget. A flop that is the only load of such a flop, as
+# a synchronizer's second stage, joins the fence too.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port_name $async_inputs {
+  set bterm [$block findBTerm $port_name]
+  set members {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend members $inst
+    }
+  }
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other ne $inst && [[$other getMaster] isSequential] && [lsearch $members $other] < 0} {
+          lappend members $other
+        }
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+
+  # Size the fence from the pin inward, clipped to the core
+  lassign $synchronizer_fence fence_width fence_height
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x0 [expr {max([$core xMin], min($pin_x - [dbu $fence_width] / 2, [$core xMax] - [dbu $fence_width]))}]
+  set y0 [expr {max([$core yMin], min($pin_y - [dbu $fence_height] / 2, [$core yMax] - [dbu $fence_height]))}]
+  set region [odb::dbRegion_create $block "fence_$port_name"]
+  odb::dbBox_create $region $x0 $y0 [expr {$x0 + [dbu $fence_width]}] [expr {$y0 + [dbu $fence_height]}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region "fence_$port_name"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "fence of %d flops for %s at %.2f %.2f um" [llength $members] $port_name [microns $x0] [microns $y0]]
+}
+
+# Bring the lanes' chains out to the top's scan ports
+if {$level eq "top"} {
+  connect_block_scan_outputs
+}
+
 # Place for timing and room for wires
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Link the scan chains by location
 stitch_scan_chains $scan_chains $scan_first_port $scan_band $sync_first_stage
 
-# Repair slew, load and fanout, then legalize
+# Buffer the ports, repair slew, load and fanout, and legalize
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_pins 1
+detailed_placement
+
+# Repair setup on the legal placement, since legalizing moves the buffers
+# that the placer left over the macros, and legalize the new cells
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 save_checkpoint 5_place

@@ -43,20 +43,98 @@ proc read_physical {} {
   }
 }
 
-# Read the slow corner
+# Read one corner, slow (SS) unless CORNER names typical (TT) or fast (FF).
+# A session that writes a lane view holds that corner alone, because with
+# several loaded the view takes the slow delays. The repair stages hold the
+# slow and the fast corner, named in CORNERS, for setup and hold.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+} else {
+  set corner slow
+}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} else {
+  set corners [list $corner]
+}
+
 proc read_libraries {} {
-  global platform_dir level
+  global platform_dir level corners
   set lib_dir $platform_dir/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $lib_dir/fakeram_256x64.lib
-  if {$level eq "top" && [info exists ::env(LANE_LIB)] && [file exists $::env(LANE_LIB)]} {
-    read_liberty $::env(LANE_LIB)
+  foreach name $corners {
+    set code [dict get {slow SS typical TT fast FF} $name]
+    set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    foreach vt {LVT RVT SLVT} {
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+    read_liberty {*}$option $lib_dir/fakeram_256x64.lib
+
+    # Take the lane view of the same corner as the slow one named in LANE_LIB
+    if {$level eq "top" && [info exists ::env(LANE_LIB)]} {
+      set lane_lib [string map [list _slow.lib _${name}.lib] $::env(LANE_LIB)]
+      if {[file exists $lane_lib]} {
+        read_liberty {*}$option $lane_lib
+      } else {
+        puts "no lane timing view $lane_lib: the lanes are not timed"
+      }
+    }
+  }
+}
+
+# Stages from which a checkpoint holds a clock tree and detailed routes
+set tree_stage 6
+set droute_stage 8
+
+# Annotate parasitics for timing a checkpoint: estimates from the placement
+# up to global routing, extraction once the detailed routes exist. The
+# extraction reaches the timer only through a SPEF, which is read for each
+# corner, since a single read leaves the fast corner's hold a few
+# picoseconds off.
+proc time_checkpoint {stage_number {spef ""}} {
+  global platform_dir droute_stage corners results
+  if {$stage_number < $droute_stage} {
+    estimate_parasitics -placement
+    return
+  }
+  if {$spef eq ""} {
+    set spef $results/extracted.spef
+  }
+  if {![info exists ::process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner X
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Repair slew, load and fanout, and buffer the ports if asked, with the
+# static test pins freed. Their case analysis would make both steps pass
+# the pins and their nets by, while sign-off holds every port and net to
+# its limits in each mode. The clock tree moves the clock gates, so the
+# test enable net to them is repaired again after it.
+proc repair_design_with_test_pins {{buffer 0}} {
+  global static_test_ports
+  unset_case_analysis [get_ports $static_test_ports]
+  if {$buffer} {
+    buffer_ports
+  }
+  repair_design
+  foreach port $static_test_ports {
+    set_case_analysis 0 [get_ports $port]
   }
 }
 

@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-load_checkpoint 5_place
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+} else {
+  set stage 5_place
+}
+load_checkpoint $stage
 
 # Take the M6 bands' blockages out before the abstract is written
 set block [ord::get_db_block]

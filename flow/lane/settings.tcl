@@ -27,9 +27,25 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # placement
+set static_test_ports {test_mode scan_en}
+set async_inputs {}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set scan_band 5.4
 set sync_first_stage {*sync*stage1*}
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set port_skew_limit 30
+set setup_margin 0
+set hold_margin 10
+
+# routing
+set droute_iterations 64
+
+# fill and stream
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_allow_empty {^fakeram_256x64$}

@@ -158,10 +158,39 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # channel, where its trunk runs to the lanes' clock pins
 place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 [expr {$die_height / 2.0}]] -force_to_die_boundary
 
+# Find the scan ports that serve a lane's chains: scan_in[j] reaches the
+# lane's scan_in pin, and scan_out[j] will carry that chain back. They go on
+# the south edge right below the lane column's own scan pins, which face
+# the central channel, so that each crossing is one lane height.
+set lane_scan {}
+foreach inst $lanes {
+  set sum 0.0
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_in\[\d+\]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set sum [expr {$sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[regexp {^scan_in(\[\d+\])$} [$bterm getName] -> bit]} {
+        lappend ports [$bterm getName] scan_out$bit
+      }
+    }
+  }
+  if {[llength $ports] > 0} {
+    set column [expr {round($sum / ([llength $ports] / 2))}]
+    dict lappend lane_scan $column {*}$ports
+  }
+}
+
 set groups {west {} east {} south {}}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  if {[lsearch -exact [concat {*}[dict values $lane_scan]] $name] >= 0} {
     continue
   }
   set side ""
@@ -184,6 +213,11 @@ set_io_pin_constraint -pin_names [dict get $groups east] \
   -region [format "right:%.3f-%.3f" $sram_top $sram_bottom]
 set_io_pin_constraint -pin_names [dict get $groups south] \
   -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 1.0}] [expr {$lane_x0 - 1.0}]]
+dict for {column names} $lane_scan {
+  set_io_pin_constraint -pin_names $names \
+    -region [format "bottom:%.3f-%.3f" [expr {$column - $lane_scan_span / 2.0}] [expr {$column + $lane_scan_span / 2.0}]]
+  puts [format "pins: %d lane scan pins on the south edge at %.1f um" [llength $names] $column]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 puts "pins: [llength [dict get $groups west]] west, [llength [dict get $groups east]] east,\
  [llength [dict get $groups south]] south, clk on the west edge"

@@ -19,6 +19,7 @@ set pin_layer_vertical M5
 set west_pins {img_* prm_* rst_n}
 set east_pins {rat_*}
 set south_pins {test_mode scan_en scan_in* scan_out* mbist_*}
+set lane_scan_span 12.0
 
 # scan
 set scan_enable_port scan_en
@@ -39,7 +40,13 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # placement
+set static_test_ports {test_mode scan_en}
+set async_inputs {rst_n mbist_start}
+set synchronizer_fence {10.0 4.32}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# clock tree
+set port_skew_limit 30
