@@ -171,7 +171,9 @@ proc compare_band {band a b} {
   return [expr {$ax > $bx ? -1 : ($ax < $bx ? 1 : 0)}]
 }
 
-# Remove a tie cell whose net no longer has a load
+# Remove the tie cell, and any buffers after it, whose net no longer has a
+# load. Synthesis buffers a tied output port, so the tie can sit two cells
+# back, and a buffer left behind would drive a net of the port's name.
 proc remove_idle_tie {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -179,18 +181,31 @@ proc remove_idle_tie {net} {
   set drivers {}
   set loads 0
   foreach iterm [$net getITerms] {
-    if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      incr loads
-    } elseif {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
       lappend drivers [$iterm getInst]
     } else {
       incr loads
     }
   }
-  if {$loads == 0} {
-    foreach inst $drivers {
-      odb::dbInst_destroy $inst
+  if {$loads > 0} {
+    return
+  }
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+      return
     }
-    odb::dbNet_destroy $net
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_idle_tie $input
   }
 }
