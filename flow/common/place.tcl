@@ -86,6 +86,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+source [file join [file dirname [info script]] place_checks.tcl]
 save_checkpoint 5_place
 
 # Report timing at the slow corner
