@@ -43,3 +43,7 @@ reason = "the scan flops and chains are put in after the floorplan and the first
 
 [power]
 workload = "test=workload"
+
+# SRAM power by the specification's rule, at the highest enable duty of the
+# rotation buffer in the workload run (0.190): 3 mW x 0.190 + 0.05 mW x 0.810
+macro_mw.fakeram_256x64 = 0.61

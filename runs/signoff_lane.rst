@@ -1,0 +1,53 @@
+Lane sign-off
+=============
+
+Two whole runs of ``signoff run signoff/runoff_lane.toml`` on the routed lane.
+
+First run (commit a83f766)
+--------------------------
+
+Every check passed but two. Structure found the scan outputs driven twice::
+
+    FAIL  structure    drivers: 4 nets with drivers that can fight not listed
+          under [[allow]] what = "drivers": scan_out[0], scan_out[1],
+          scan_out[2], scan_out[3]
+
+Synthesis had put a buffer between each tie cell and its scan output port.
+The stitch disconnected the port and removed a tie only where it drove the
+port directly, so the buffer stayed on a net of the port's name, beside the
+output buffer that the chain now drove. The stitch now removes the tie and its
+buffers once they drive nothing (commit 1cdb071). Mutants stayed open at 23
+of 30.
+
+Second run (commit 1cdb071)
+---------------------------
+
+The verdict was FAIL only on two pending rows that no longer had anything
+under them (structure and record), which were then removed. Mutants are open
+(see ``mutants.rst``). The figures, recorded in ``runs/signoff.csv``:
+
+=======================================  ==================================
+Figure                                   Value
+=======================================  ==================================
+setup slack, func, SS                    +20.9 ps
+hold slack, func, FF                     +12.8 ps
+setup slack, shift, SS                   +4,189 ps
+clock latency, skew, port skew (SS)      254 ps, 21.2 ps, 11.2 ps
+placed cells, utilization                31,922, 56.3%
+router violations, DRC markers           0, 0 (258 rules, 52 of 260 windows)
+LVS (metal traced to cell pins)          0 opens, 0 shorts
+power, workload, TT                      54.0 mW (41.4 mW of it SRAMs by
+                                         the macro's Liberty)
+IR drop, VDD and VSS                     0.409%, 0.401% (limit 0.8%)
+gate-level runs, synthesized and final   all 11 pass from three random
+                                         starts and from all ones
+coverage                                 99.7% of lines, 98.6% of branches
+mutants                                  23 of 30 (85% needed), control 19
+                                         of 20
+=======================================  ==================================
+
+The DRC deck ran on 52 of the lane's 260 windows, and 20,254 markers in 12
+rules that stock blocks also break were not judged. The kit has no LVS deck,
+so LVS traced the GDS's metal and vias to the cells' pins and extracted no
+device. The SRAM has no layout and a typical view only, so every figure that
+rests on it is an estimate.
