@@ -401,15 +401,24 @@ module rotbuf
     return age < 9'(4 * ring_words(int'(group)));
   endfunction
 
+  // arm the checks at the first reset, since a simulation may start from
+  // random state with rst_n already high
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_check
-    ring_word_live_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ring_word_live_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !read_ce[b] || ring_word_live(tag_view[b], tag_row[b], tag_group[b], pop_view, pop_row, pop_group));
   end
 
   // data read at one edge is still waiting for its capture unless the read side fires at the next
-  read_capture_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|access_issued) || rd_fire);
+  read_capture_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(|access_issued) || rd_fire);
 
-  staging_overflow_check: assert property (@(posedge clk_wr) disable iff (rst_n !== 1'b1)
+  staging_overflow_check: assert property (@(posedge clk_wr) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(push && !pop && staging_count == (POINTER_W + 1)'(STAGING_DEPTH)));
 
 endmodule

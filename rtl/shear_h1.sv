@@ -344,10 +344,20 @@ module shear_h1
 
   assign busy = s1_valid || s2_valid || out_valid || (emit_state == EMIT_START ? start_ok : read_ready);
 
+  // arm the checks at the first reset, since a simulation may start from
+  // random state with rst_n already high
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   // check that a view starts on a row boundary
-  view_start_check: assert property (@(posedge clk) rst_n !== 1'b1 || !beat_start || (in_col == 6'd0 && in_row == 7'd0));
+  view_start_check: assert property (@(posedge clk) rst_n !== 1'b1 || !checks_armed || !beat_start || (in_col == 6'd0 && in_row == 7'd0));
 
   // check that no write overtakes a pair still to be read
-  overflow_check: assert property (@(posedge clk) rst_n !== 1'b1 || !s2_valid || (occupancy < 9'sd32));
+  overflow_check: assert property (@(posedge clk) rst_n !== 1'b1 || !checks_armed || !s2_valid || (occupancy < 9'sd32));
 
 endmodule

@@ -248,7 +248,17 @@ module tof_acc
 
   assign busy = s1_valid || s2_valid || s3_valid || out_valid || (flush_count != 2'd0);
 
+  // arm the checks at the first reset, since a simulation may start from
+  // random state with rst_n already high
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   // check that a ray emits nothing until the previous ray has flushed
-  flush_check: assert property (@(posedge clk) rst_n !== 1'b1 || !emit || (flush_count == 2'd0));
+  flush_check: assert property (@(posedge clk) rst_n !== 1'b1 || !checks_armed || !emit || (flush_count == 2'd0));
 
 endmodule
