@@ -150,6 +150,12 @@ def build_sweep(case):
         case.packet(case.settings(degrees, k, 0b1111, sigma))
         case.view()
 
+    # Pair a large t with a small s, which a packet may do. The prime step of ray 123 then takes the
+    # row 123 word that ray 122 left in a bank register, for the first pixel pair of its group.
+    weights = case.settings(0, 6, 0b1111).weights
+    case.packet(model.Settings(11040, 300, 6, 0b1111, weights))
+    case.view()
+
 
 def build_backpressure(case):
     simple_case(case, [40, -15, 5], [3, 9, 0], 0b1111)

@@ -1,0 +1,53 @@
+Mutants
+=======
+
+The sign-off command draws 30 mutants over all modules and 20 more in the
+control logic at each level, and needs 26 and 14 caught. The lane is tested
+where it stands in the top's bench.
+
+=====================  ===========  ===========  ==================================================
+Run                    Top, all     Lane, all    Change before it
+=====================  ===========  ===========  ==================================================
+first (commit 766d303) 22 of 30     23 of 30     none
+second (74551ac)       26 of 30     23 of 30     cases and memory-test stimulus widened
+=====================  ===========  ===========  ==================================================
+
+Both control draws pass (top 15 of 20, lane 19 of 20).
+
+Top
+---
+
+Four survivors were killed by stimulus that the specification allows and no
+case had used: the memory-test request is held high for 1,000 cycles and its
+latency is checked from the rising edge (a synchronizer output inverted), it
+is held from a busy time into an idle one (an edge detector made level
+sensitive), a view whose lowest enabled lane is lane 1 (the merge's first
+lane), and denominators of 2^31 and more (the top bit of the normalizing
+shift). The four that remain change no output: the SRAM clock gate's enable
+held high, a lost reset on a shear offset that every row reloads, the
+decoder's write strobe held high (it repeats the last write), and the top's
+queue term of a set's busy flag, which the lanes' own flags always cover.
+
+Lane
+----
+
+The reset case now starts with a view on the reset settings, which killed the
+control mutant that left a coefficient register's gate shut during reset. A
+seventh sweep view with a large t and a small s makes ray 123 reuse a bank
+register for a group's first pixel pair, which kills survivor #30 (confirmed
+with that mutant's own run). The other six change no output:
+
+====  ==========================================  =============================================
+#     Mutant                                      Why no input shows it
+====  ==========================================  =============================================
+9     read range takes columns above 142          the columns read feed only masked positions
+15    one bit of issue_bank set during reset      reloaded with issue_valid before any use
+18    bit 0 of shear_h1's pending count stuck     moves in_room by one beat inside its margin
+21    memory-test data inverted                   writes and expected values invert together
+25    view counter also counts during row 0       needs a view start within 32 pairs of row 0
+27    bit 6 of a partial product stuck at 0       equal by an ABC miter of tof_acc: the bit is
+                                                  below the rounded part and carries nothing
+====  ==========================================  =============================================
+
+The lane therefore stands at 24 of 30 expected against 26 needed, and stays
+pending. The design and the draw are left as they are.
