@@ -29,8 +29,8 @@ include tools/tools.mk
 
 .PHONY: all help cases bench signoff-fn mutants synth synth-lane synth-top counts \
   equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane floorplan-top \
-  place-top early-lane early-top \
-  check-floorplan sim ci clean
+  place-top cts-top groute-top droute-top top clock-report pictures flat-timing early-lane early-top \
+  check-floorplan check-floorplan-top sim ci clean
 
 all: synth
 
@@ -46,6 +46,11 @@ help:
 	@echo "abstract-lane  lane abstract for the top"
 	@echo "lane           lane layout to GDS, with its abstract and timing views"
 	@echo "place-top      top layout through global placement"
+	@echo "cts-top        top clock tree, against the lanes' views"
+	@echo "top            top layout to GDS, merged with the lane's"
+	@echo "clock-report   insertion delay and port register skew of both levels"
+	@echo "pictures       layout pictures of both final databases"
+	@echo "flat-timing    setup and hold of the top with the lanes' netlists"
 	@echo "early-lane     early sign-off of the placed lane"
 	@echo "early-top      early sign-off of the top netlist"
 	@echo "sim TEST=name  one bench run in the four-state simulator"
@@ -101,7 +106,7 @@ LANE_LAYOUT_ENV := DESIGN=$(LANE) RESULTS=$(LANE_RESULTS) REPORTS=$(LANE_RESULTS
   NETLIST=$(SYNTH_LANE) SDC=constraints/$(LANE)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR)
 TOP_LAYOUT_ENV := DESIGN=$(TOP) RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_RESULTS)/reports \
   NETLIST=$(SYNTH_TOP) SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_SLOW_LIB)
+  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_SLOW_LIB) LANE_GDS=$(LANE_RESULTS)/final.gds
 
 # $(call stage,DESIGN,CHECKPOINT,SCRIPT,PREREQUISITES,LEVEL,ENVIRONMENT)
 define stage
@@ -113,13 +118,13 @@ $(eval $(call stage,$(LANE),1_floorplan,flow/lane/floorplan.tcl,$(SYNTH_LANE) co
 $(eval $(call stage,$(LANE),2_scan_swap,flow/common/scan_swap.tcl,$(LANE_RESULTS)/1_floorplan.odb,lane,$(LANE_LAYOUT_ENV)))
 $(eval $(call stage,$(LANE),3_tapcell,flow/common/tapcell.tcl,$(LANE_RESULTS)/2_scan_swap.odb,lane,$(LANE_LAYOUT_ENV)))
 $(eval $(call stage,$(LANE),4_pdn,flow/lane/pdn.tcl,$(LANE_RESULTS)/3_tapcell.odb,lane,$(LANE_LAYOUT_ENV)))
-$(eval $(call stage,$(LANE),5_place,flow/lane/place.tcl,$(LANE_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl,lane,$(LANE_LAYOUT_ENV)))
+$(eval $(call stage,$(LANE),5_place,flow/lane/place.tcl,$(LANE_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/place_checks.tcl flow/common/scan_stitch.tcl,lane,$(LANE_LAYOUT_ENV)))
 
 $(eval $(call stage,$(TOP),1_floorplan,flow/top/floorplan.tcl,$(SYNTH_TOP) $(LANE_LEF) constraints/$(TOP)_func.sdc,top,$(TOP_LAYOUT_ENV)))
 $(eval $(call stage,$(TOP),2_scan_swap,flow/common/scan_swap.tcl,$(TOP_RESULTS)/1_floorplan.odb,top,$(TOP_LAYOUT_ENV)))
 $(eval $(call stage,$(TOP),3_tapcell,flow/common/tapcell.tcl,$(TOP_RESULTS)/2_scan_swap.odb,top,$(TOP_LAYOUT_ENV)))
 $(eval $(call stage,$(TOP),4_pdn,flow/top/pdn.tcl,$(TOP_RESULTS)/3_tapcell.odb,top,$(TOP_LAYOUT_ENV)))
-$(eval $(call stage,$(TOP),5_place,flow/top/place.tcl,$(TOP_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl,top,$(TOP_LAYOUT_ENV)))
+$(eval $(call stage,$(TOP),5_place,flow/top/place.tcl,$(TOP_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/place_checks.tcl flow/common/scan_stitch.tcl,top,$(TOP_LAYOUT_ENV)))
 
 # Lane clock tree, routing and final views, repaired at the slow and fast corners
 LANE_REPAIR_ENV := $(LANE_LAYOUT_ENV) CORNERS="slow fast"
@@ -131,7 +136,9 @@ $(eval $(call stage,$(LANE),final,flow/lane/final.tcl,$(LANE_RESULTS)/8_droute.o
 # Lane views for the top: from the placed lane while the top is planned, and
 # from the final lane (VIEW_STAGE=final) for hand-off. Each corner's timing
 # view is written in a session of its own.
-VIEW_STAGE ?= 5_place
+# The top takes the final views as soon as the lane has a final database,
+# so that a top target never writes them again from the placement.
+VIEW_STAGE ?= $(if $(wildcard $(LANE_RESULTS)/final.odb),final,5_place)
 $(LANE_LEF): flow/lane/abstract.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb
 	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/abstract.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE))
 
@@ -139,6 +146,14 @@ $(LANE_RESULTS)/$(LANE)_%.lib: flow/lane/timing_view.tcl $(LANE_RESULTS)/$(VIEW_
 	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/timing_view_$*.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$*)
 
 LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
+
+# Top clock tree, routing and final views, repaired at the slow and fast
+# corners against the lanes' views
+TOP_REPAIR_ENV := $(TOP_LAYOUT_ENV) CORNERS="slow fast"
+$(eval $(call stage,$(TOP),6_cts,flow/top/cts.tcl,$(TOP_RESULTS)/5_place.odb flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),7_groute,flow/top/groute.tcl,$(TOP_RESULTS)/6_cts.odb,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),8_droute,flow/top/droute.tcl,$(TOP_RESULTS)/7_groute.odb,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),final,flow/top/final.tcl,$(TOP_RESULTS)/8_droute.odb $(LANE_RESULTS)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
 
 floorplan-lane: $(LANE_RESULTS)/1_floorplan.odb
 place-lane: $(LANE_RESULTS)/5_place.odb
@@ -148,6 +163,44 @@ lane: $(LANE_RESULTS)/final.odb
 	$(MAKE) lane-views VIEW_STAGE=final
 floorplan-top: $(TOP_RESULTS)/1_floorplan.odb
 place-top: $(TOP_RESULTS)/5_place.odb
+cts-top: $(TOP_RESULTS)/6_cts.odb
+groute-top: $(TOP_RESULTS)/7_groute.odb
+droute-top: $(TOP_RESULTS)/8_droute.odb
+top: $(TOP_RESULTS)/final.odb
+
+# Clock report and picture of a checkpoint
+$(TOP_RESULTS)/reports/clock.rpt: flow/common/clock_report.tcl $(TOP_RESULTS)/final.odb
+	$(call layout,$<,$(TOP),$(TOP_RESULTS)/logs/clock_report.log,$(TOP_REPAIR_ENV) CLOCK_STAGE=final)
+
+$(LANE_RESULTS)/reports/clock.rpt: flow/common/clock_report.tcl $(LANE_RESULTS)/final.odb
+	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/clock_report.log,$(LANE_REPAIR_ENV) CLOCK_STAGE=final)
+
+clock-report: $(LANE_RESULTS)/reports/clock.rpt $(TOP_RESULTS)/reports/clock.rpt
+
+# $(call picture,DEF,IMAGE,LOG,ENVIRONMENT)
+define picture
+	@echo "picture: $(2), log in $(3)"
+	@$(4) DEF=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit \
+	  flow/common/picture.tcl > $(3) 2>&1 || { tail -20 $(3); false; }
+endef
+
+$(LANE_RESULTS)/final.png: $(LANE_RESULTS)/final.def flow/common/picture.tcl
+	$(call picture,$<,$@,$(LANE_RESULTS)/logs/picture.log,$(LANE_LAYOUT_ENV))
+
+$(TOP_RESULTS)/final.png: $(TOP_RESULTS)/final.def flow/common/picture.tcl
+	$(call picture,$<,$@,$(TOP_RESULTS)/logs/picture.log,$(TOP_LAYOUT_ENV))
+
+pictures: $(LANE_RESULTS)/final.png $(TOP_RESULTS)/final.png
+
+# Flat timing of the top with the lanes' netlists, one corner and mode a session
+flat-timing: $(TOP_RESULTS)/final.odb $(LANE_RESULTS)/final.odb scripts/flat_timing.tcl
+	@mkdir -p $(BUILD)/flat_timing
+	@for corner in slow fast; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) sta -threads $(THREADS) -no_splash -exit \
+	    scripts/flat_timing.tcl > $(BUILD)/flat_timing/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/flat_timing/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^flat timing: $$mode" $(BUILD)/flat_timing/$${mode}_$$corner.log | tail -1; \
+	done; done
 
 # Equivalence of the placed lane, scan stitched
 $(LANE_RESULTS)/5_place.v: $(LANE_RESULTS)/5_place.odb scripts/write_netlist.tcl
@@ -167,6 +220,9 @@ early-top: $(SYNTH_TOP)
 # Floorplan and scan targets of the placed lane
 check-floorplan: $(LANE_RESULTS)/5_place.odb $(LANE_LEF)
 	tclsh scripts/check_floorplan.tcl $(LANE_RESULTS)
+
+check-floorplan-top: $(TOP_RESULTS)/5_place.odb $(LANE_LEF)
+	LANE_LEF=$(LANE_LEF) tclsh scripts/check_floorplan.tcl $(TOP_RESULTS)
 
 # One bench run in the four-state simulator
 TEST ?= workload

@@ -32,7 +32,7 @@ proc clock_arrival {pin corner} {
 }
 
 # Sort the clock pins into registers and SRAMs. Clock gates are branches of
-# the tree, not sinks.
+# the tree, not sinks, and hardened blocks are reported apart below.
 set registers {}
 set srams {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -42,6 +42,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   }
   if {$cell eq $sram_master} {
     lappend srams $pin
+  } elseif {[get_property [get_cells -of_objects $pin] is_macro]} {
+    continue
   } else {
     lappend registers $pin
   }
@@ -113,6 +115,23 @@ foreach corner $corners {
   if {[llength $offsets] > 0} {
     set offsets [lsort -real $offsets]
     lappend lines [format "%-5s SRAM clock pins: %.1f to %.1f ps from the register mean" \
+      $corner [lindex $offsets 0] [lindex $offsets end]]
+  }
+
+  # Compare the clock pins of hardened blocks with the register mean. Their
+  # own insertion delay, which their timing views carry, comes on top.
+  set offsets {}
+  foreach inst [get_cells -quiet *] {
+    if {[get_property $inst is_macro] && [get_property $inst ref_name] ne $sram_master} {
+      set pair [clock_arrival [get_pins [get_full_name $inst]/clk] $corner]
+      if {$pair ne ""} {
+        lappend offsets [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0 - $mean}]
+      }
+    }
+  }
+  if {[llength $offsets] > 0} {
+    set offsets [lsort -real $offsets]
+    lappend lines [format "%-5s block clock pins: %.1f to %.1f ps from the register mean, before the blocks' own delay" \
       $corner [lindex $offsets 0] [lindex $offsets end]]
   }
 

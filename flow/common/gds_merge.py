@@ -32,6 +32,15 @@ for path in gds_files:
     layout.read(path)
     print(f"gds merge: read {path}")
 
+# Read hardened blocks last, and let each cell of theirs replace the one of
+# the same name. The block's GDS holds the library cells again, which would
+# otherwise be drawn twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in names.get("block_gds_files", "").split():
+    layout.read(path, block_options)
+    print(f"gds merge: read {path}, its cells replacing those of the same name")
+
 # Keep the design's tree alone
 merged = pya.Layout()
 merged.dbu = layout.dbu

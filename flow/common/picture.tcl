@@ -14,5 +14,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1600 $::env(IMAGE)
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] $::env(IMAGE)
 puts "picture written to $::env(IMAGE)"

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/port_registers.tcl
 
 load_checkpoint 4_pdn
 read_sdc $::env(SDC)
@@ -71,6 +72,11 @@ if {$level eq "top"} {
 
 # Place for timing and room for wires
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Put the top's port registers beside their pins
+if {$level eq "top"} {
+  pull_port_registers [concat $async_inputs $static_test_ports]
+}
 
 # Link the scan chains by location
 stitch_scan_chains $scan_chains $scan_first_port $scan_band $sync_first_stage

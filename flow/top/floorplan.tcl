@@ -105,6 +105,8 @@ proc by_path {insts} {
 # Place the lanes in a 2 x 2 array: lanes 0 and 1 in the west column, 2 and
 # 3 in the east column, even lanes in the north row. The south row is
 # mirrored so that every lane's clock and scan pins face the central channel.
+# The placer nudges each lane by a fraction of a track pitch, so that its
+# pins, mirrored or not, lie on the top's routing tracks.
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$die_width - $core_margin}]
@@ -117,7 +119,7 @@ foreach inst [by_path $lanes] {
   set x [expr {$lane_x0 + $column * ($lane_width + $lane_channel)}]
   set y [expr {$north ? $core_y0 + $lane_height + $lane_channel : $core_y0}]
   set orient [expr {$north ? "R0" : "MX"}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "lane %d %-24s %-2s at %.3f %.3f" $index [$inst getName] $orient \
