@@ -35,11 +35,10 @@ from = ["mbist_start"]
 modes = ["func"]
 reason = "an outside pin without a clock, taken in by a two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["mbist_start"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer's flops take the chain, and the tester holds the pin"
+[[allow]]
+what = "unread_input"
+names = ["prm_tlast"]
+reason = "views are framed by count, so the prompt stream's last flag is taken and not used"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -49,3 +48,180 @@ reason = "the scan flops and chains are put in after the floorplan and the first
 
 [power]
 workload = "test=workload"
+
+# SRAM power by the specification's rule, at the prompt FIFO's enable duty in
+# the workload run (0.249): 3 mW x 0.249 + 0.05 mW x 0.751
+macro_mw.fakeram_256x64 = 0.78
+
+# The bumps of both rails, from scripts/bump_sources.tcl on the final DEF:
+# one 50 um array over the block with the rails alternating by column, each
+# bump as three points along its rail's M9 strap under the pad
+sources.VDD = [
+  ["M9", 22.350, 27.875],
+  ["M9", 22.350, 34.875],
+  ["M9", 22.350, 41.875],
+  ["M9", 22.350, 77.875],
+  ["M9", 22.350, 84.875],
+  ["M9", 22.350, 91.875],
+  ["M9", 22.350, 127.875],
+  ["M9", 22.350, 134.875],
+  ["M9", 22.350, 141.875],
+  ["M9", 22.350, 177.875],
+  ["M9", 22.350, 184.875],
+  ["M9", 22.350, 191.875],
+  ["M9", 22.350, 227.875],
+  ["M9", 22.350, 234.875],
+  ["M9", 22.350, 241.875],
+  ["M9", 122.350, 27.875],
+  ["M9", 122.350, 34.875],
+  ["M9", 122.350, 41.875],
+  ["M9", 122.350, 77.875],
+  ["M9", 122.350, 84.875],
+  ["M9", 122.350, 91.875],
+  ["M9", 122.350, 127.875],
+  ["M9", 122.350, 134.875],
+  ["M9", 122.350, 141.875],
+  ["M9", 122.350, 177.875],
+  ["M9", 122.350, 184.875],
+  ["M9", 122.350, 191.875],
+  ["M9", 122.350, 227.875],
+  ["M9", 122.350, 234.875],
+  ["M9", 122.350, 241.875],
+  ["M9", 222.350, 27.875],
+  ["M9", 222.350, 34.875],
+  ["M9", 222.350, 41.875],
+  ["M9", 222.350, 77.875],
+  ["M9", 222.350, 84.875],
+  ["M9", 222.350, 91.875],
+  ["M9", 222.350, 127.875],
+  ["M9", 222.350, 134.875],
+  ["M9", 222.350, 141.875],
+  ["M9", 222.350, 177.875],
+  ["M9", 222.350, 184.875],
+  ["M9", 222.350, 191.875],
+  ["M9", 222.350, 227.875],
+  ["M9", 222.350, 234.875],
+  ["M9", 222.350, 241.875],
+  ["M9", 322.350, 27.875],
+  ["M9", 322.350, 34.875],
+  ["M9", 322.350, 41.875],
+  ["M9", 322.350, 77.875],
+  ["M9", 322.350, 84.875],
+  ["M9", 322.350, 91.875],
+  ["M9", 322.350, 127.875],
+  ["M9", 322.350, 134.875],
+  ["M9", 322.350, 141.875],
+  ["M9", 322.350, 177.875],
+  ["M9", 322.350, 184.875],
+  ["M9", 322.350, 191.875],
+  ["M9", 322.350, 227.875],
+  ["M9", 322.350, 234.875],
+  ["M9", 322.350, 241.875],
+  ["M9", 422.350, 27.875],
+  ["M9", 422.350, 34.875],
+  ["M9", 422.350, 41.875],
+  ["M9", 422.350, 77.875],
+  ["M9", 422.350, 84.875],
+  ["M9", 422.350, 91.875],
+  ["M9", 422.350, 127.875],
+  ["M9", 422.350, 134.875],
+  ["M9", 422.350, 141.875],
+  ["M9", 422.350, 177.875],
+  ["M9", 422.350, 184.875],
+  ["M9", 422.350, 191.875],
+  ["M9", 422.350, 227.875],
+  ["M9", 422.350, 234.875],
+  ["M9", 422.350, 241.875],
+  ["M9", 522.350, 27.875],
+  ["M9", 522.350, 34.875],
+  ["M9", 522.350, 41.875],
+  ["M9", 522.350, 77.875],
+  ["M9", 522.350, 84.875],
+  ["M9", 522.350, 91.875],
+  ["M9", 522.350, 127.875],
+  ["M9", 522.350, 134.875],
+  ["M9", 522.350, 141.875],
+  ["M9", 522.350, 177.875],
+  ["M9", 522.350, 184.875],
+  ["M9", 522.350, 191.875],
+  ["M9", 522.350, 227.875],
+  ["M9", 522.350, 234.875],
+  ["M9", 522.350, 241.875],
+]
+sources.VSS = [
+  ["M9", 68.750, 27.875],
+  ["M9", 68.750, 34.875],
+  ["M9", 68.750, 41.875],
+  ["M9", 68.750, 77.875],
+  ["M9", 68.750, 84.875],
+  ["M9", 68.750, 91.875],
+  ["M9", 68.750, 127.875],
+  ["M9", 68.750, 134.875],
+  ["M9", 68.750, 141.875],
+  ["M9", 68.750, 177.875],
+  ["M9", 68.750, 184.875],
+  ["M9", 68.750, 191.875],
+  ["M9", 68.750, 227.875],
+  ["M9", 68.750, 234.875],
+  ["M9", 68.750, 241.875],
+  ["M9", 168.750, 27.875],
+  ["M9", 168.750, 34.875],
+  ["M9", 168.750, 41.875],
+  ["M9", 168.750, 77.875],
+  ["M9", 168.750, 84.875],
+  ["M9", 168.750, 91.875],
+  ["M9", 168.750, 127.875],
+  ["M9", 168.750, 134.875],
+  ["M9", 168.750, 141.875],
+  ["M9", 168.750, 177.875],
+  ["M9", 168.750, 184.875],
+  ["M9", 168.750, 191.875],
+  ["M9", 168.750, 227.875],
+  ["M9", 168.750, 234.875],
+  ["M9", 168.750, 241.875],
+  ["M9", 268.750, 27.875],
+  ["M9", 268.750, 34.875],
+  ["M9", 268.750, 41.875],
+  ["M9", 268.750, 77.875],
+  ["M9", 268.750, 84.875],
+  ["M9", 268.750, 91.875],
+  ["M9", 268.750, 127.875],
+  ["M9", 268.750, 134.875],
+  ["M9", 268.750, 141.875],
+  ["M9", 268.750, 177.875],
+  ["M9", 268.750, 184.875],
+  ["M9", 268.750, 191.875],
+  ["M9", 268.750, 227.875],
+  ["M9", 268.750, 234.875],
+  ["M9", 268.750, 241.875],
+  ["M9", 368.750, 27.875],
+  ["M9", 368.750, 34.875],
+  ["M9", 368.750, 41.875],
+  ["M9", 368.750, 77.875],
+  ["M9", 368.750, 84.875],
+  ["M9", 368.750, 91.875],
+  ["M9", 368.750, 127.875],
+  ["M9", 368.750, 134.875],
+  ["M9", 368.750, 141.875],
+  ["M9", 368.750, 177.875],
+  ["M9", 368.750, 184.875],
+  ["M9", 368.750, 191.875],
+  ["M9", 368.750, 227.875],
+  ["M9", 368.750, 234.875],
+  ["M9", 368.750, 241.875],
+  ["M9", 468.750, 27.875],
+  ["M9", 468.750, 34.875],
+  ["M9", 468.750, 41.875],
+  ["M9", 468.750, 77.875],
+  ["M9", 468.750, 84.875],
+  ["M9", 468.750, 91.875],
+  ["M9", 468.750, 127.875],
+  ["M9", 468.750, 134.875],
+  ["M9", 468.750, 141.875],
+  ["M9", 468.750, 177.875],
+  ["M9", 468.750, 184.875],
+  ["M9", 468.750, 191.875],
+  ["M9", 468.750, 227.875],
+  ["M9", 468.750, 234.875],
+  ["M9", 468.750, 241.875],
+]
