@@ -48,4 +48,65 @@ if {[llength $refused] > 0} {
 }
 puts "swapped $swapped flops for scan flops"
 
+# Give the clock gates that synthesis inferred the test enable of the RTL's
+# own gates. Synthesis ties their test pin low, which would keep every flop
+# behind them from shifting.
+set test_net "NULL"
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_icg [$inst getName]]} {
+    set test_net [[$inst findITerm SE] getNet]
+    break
+  }
+}
+if {$test_net eq "NULL"} {
+  error "no clock gate of the RTL shows the test enable net"
+}
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $test_net} {
+    continue
+  }
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  $se disconnect
+  $se connect $test_net
+  lappend ties $net
+  incr joined
+}
+
+# Remove the tie cells that now drive nothing
+foreach net [lsort -unique $ties] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach inst $drivers {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "joined $joined inferred clock gates to the test enable [$test_net getName]"
+
 save_checkpoint 2_scan_swap
