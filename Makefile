@@ -30,14 +30,15 @@ include tools/tools.mk
 .PHONY: all help cases bench signoff-fn mutants synth synth-lane synth-top counts \
   equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane floorplan-top \
   place-top cts-top groute-top droute-top top clock-report pictures flat-timing early-lane early-top \
-  check-floorplan check-floorplan-top sim ci clean
+  check-floorplan check-floorplan-top sim ci clean mutants-lane mutants-top signoff
 
 all: synth
 
 help:
 	@echo "cases          vectors from the reference model into tests/cases"
 	@echo "signoff-fn     sign-off of design and bench at both levels"
-	@echo "mutants        sign-off mutants at the top"
+	@echo "mutants        sign-off mutants at both levels"
+	@echo "signoff        both levels to GDS, the whole sign-off and the own checks"
 	@echo "synth-lane     synthesis of the lane"
 	@echo "synth-top      synthesis of the top, lanes as black boxes"
 	@echo "counts         cell counts of both levels and the total"
@@ -66,11 +67,14 @@ $(CASES_STAMP): $(wildcard model/*.py) rtl/runoff_pkg.sv
 
 # Sign-off of the sources
 signoff-fn: $(CASES_STAMP)
-	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(BUILD)/signoff-fn/$(LANE)
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-fn/$(TOP)
+	signoff run signoff/$(LANE).toml --only lock,design,bench,coverage --out $(BUILD)/signoff-fn/$(LANE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/signoff-fn/$(TOP)
 bench: signoff-fn
 
-mutants: $(CASES_STAMP)
+mutants: mutants-lane mutants-top
+mutants-lane: $(CASES_STAMP)
+	signoff run signoff/$(LANE).toml --only mutants --out $(BUILD)/signoff-mutants/$(LANE)
+mutants-top: $(CASES_STAMP)
 	signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/signoff-mutants/$(TOP)
 
 # Synthesis
@@ -230,6 +234,20 @@ sim: $(CASES_STAMP)
 	@mkdir -p $(BUILD)/sim
 	@python3 -c 'import json; d = json.load(open("designs/$(TOP).json")); print("\n".join(["sim/fakeram_256x64.sv", "sim/ICGx1_ASAP7_75t_R.sv"] + d["files"] + d["bench"]["files"]))' > $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,runoff_tb,+test=$(TEST) +period_ns=1.0,$(BUILD)/sim/$(TEST).log)
+
+# The whole sign-off: both levels to GDS, the command at each level, then the
+# project's own checks on the final netlists
+signoff: lane top check-floorplan check-floorplan-top flat-timing
+	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v
+	scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_RESULTS)/final.v
+	LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh
+	LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh
+	scripts/shares.py $(LANE_RESULTS)/final.v
+	scripts/shares.py $(TOP_RESULTS)/final.v
+	scripts/power_ratios.sh
+	python3 model/wordlength.py
 
 # Continuous integration
 ci: signoff-fn mutants place-lane equiv-lane-place early-lane early-top check-floorplan

@@ -10,16 +10,28 @@ Placement checks
 ``flow/common/place_checks.tcl`` ends the placement stage of both levels. It
 was run on the placed lane of commit 1cdb071, clean and with four faults:
 
-===============================================  ===============================================================  ====
-Input                                            Output                                                           Exit
-===============================================  ===============================================================  ====
-placed lane as built                             ``placement checks passed``                                       0
-SDC with ``get_ports no_such_port``              ``constraint query get_ports no_such_port matches nothing``      1
-SDC without the output delay of ``bin_*``        ``check_setup`` lists ``bin_data[0]`` to ``bin_valid``           1
-SRAM moved onto its neighbour                    ``macros u_rotbuf.g_bank[0].g_sram[0]... and ...[1]... overlap`` 1
-VDD pin of one SRAM disconnected                 ``u_rotbuf.g_bank[0].g_sram[2].u_sram.u_ram/VDD is on no         1
-                                                 supply net``
-===============================================  ===============================================================  ====
+.. list-table::
+   :header-rows: 1
+   :widths: 35 55 10
+
+   * - Input
+     - Output
+     - Exit
+   * - placed lane as built
+     - ``placement checks passed``
+     - 0
+   * - SDC with ``get_ports no_such_port``
+     - ``constraint query get_ports no_such_port matches nothing``
+     - 1
+   * - SDC without the output delay of ``bin_*``
+     - ``check_setup`` lists ``bin_data[0]`` to ``bin_valid``
+     - 1
+   * - SRAM moved onto its neighbour
+     - ``macros u_rotbuf.g_bank[0].g_sram[0]... and ...g_sram[1]... overlap``
+     - 1
+   * - VDD pin of one SRAM disconnected
+     - ``u_rotbuf.g_bank[0].g_sram[2].u_sram.u_ram/VDD is on no supply net``
+     - 1
 
 Floorplan check
 ---------------

@@ -5,12 +5,13 @@ The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic at each level, and needs 26 and 14 caught. The lane is tested
 where it stands in the top's bench.
 
-=====================  ===========  ===========  ==================================================
-Run                    Top, all     Lane, all    Change before it
-=====================  ===========  ===========  ==================================================
-first (commit 766d303) 22 of 30     23 of 30     none
-second (74551ac)       26 of 30     23 of 30     cases and memory-test stimulus widened
-=====================  ===========  ===========  ==================================================
+=======================  ========  ========  ==============================================
+Run                      Top       Lane      Change before it
+=======================  ========  ========  ==============================================
+first (commit 766d303)   22 of 30  23 of 30  none
+second (commit 74551ac)  26 of 30  23 of 30  cases and memory-test stimulus widened
+third (commit af6e84d)   n/r       24 of 30  a seventh sweep view
+=======================  ========  ========  ==============================================
 
 Both control draws pass (top 15 of 20, lane 19 of 20).
 
@@ -49,5 +50,5 @@ with that mutant's own run). The other six change no output:
                                                   below the rounded part and carries nothing
 ====  ==========================================  =============================================
 
-The lane therefore stands at 24 of 30 expected against 26 needed, and stays
+The lane therefore stands at 24 of 30 against 26 needed, and stays
 pending. The design and the draw are left as they are.

@@ -9,16 +9,16 @@ bits. The top's registers are already behind the RTL's own clock gates, so
 inference changes nothing there. The top is counted with the lanes as black
 boxes.
 
-==========  ================  ========  =======  ====  ===========================
-TOF_TAPS    enables           lane      flops    ICG   total (4 lanes + 16,584)
-==========  ================  ========  =======  ====  ===========================
-2           multiplexers      28,198    5,401    44    129,376
-3           multiplexers      30,757    5,788    60    139,612
-2           gates, 4 bits     21,782    5,401    952   103,712
-3           gates, 4 bits     23,367    5,788    1,025 110,052
-3           gates, 8 bits     24,316    5,788    671   113,848
-4           gates, 8 bits     26,676    6,237    761   123,288
-==========  ================  ========  =======  ====  ===========================
+==========  ================  ========  =======  =====  ===========================
+TOF_TAPS    enables           lane      flops    ICG    total (4 lanes + 16,584)
+==========  ================  ========  =======  =====  ===========================
+2           multiplexers      28,198    5,401    44     129,376
+3           multiplexers      30,757    5,788    60     139,612
+2           gates, 4 bits     21,782    5,401    952    103,712
+3           gates, 4 bits     23,367    5,788    1,025  110,052
+3           gates, 8 bits     24,316    5,788    671    113,848
+4           gates, 8 bits     26,676    6,237    761    123,288
+==========  ================  ========  =======  =====  ===========================
 
 The design keeps inferred clock gates for enables of 8 bits or more. They
 remove about 4,700 recirculating multiplexers from each lane, take them off
@@ -32,3 +32,7 @@ The lane's cell count rests on the first horizontal shear's pixel buffer
 (about 1,500 flops), the TOF multipliers (six 17 x 16 products) and the
 rotation buffer's staging and capture registers. Placement, repair and the
 clock tree will add cells; the placed counts are in the run table.
+
+The synthesis that the build now runs (commit e4f4c82, with the derate
+counted in the layout estimate) gives 24,535 cells for the lane and 16,871
+for the top, 115,007 in all, 2.5% below the estimate.

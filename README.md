@@ -1,0 +1,104 @@
+# Runoff-OSEM
+
+Runoff-OSEM is the time-of-flight forward projector and measurement-ratio
+stage of a PET reconstruction accelerator. Each view, it rotates a four-slice
+slab of 128 x 128 pixels by three shears, sums every rotated row into 16 TOF
+bins and returns the ratio of the measured prompts to that projection plus the
+randoms and scatter estimate, one ratio per cycle. It is built in ASAP7 for
+1.0 GHz as the top level `runoff` with four hardened lanes `runoff_lane`,
+52 SRAMs in all.
+
+![The block after routing](runs/pictures/runoff.png)
+
+*The routed top (542.7 x 271.4 µm, commit 3d62110): the four lanes in a 2 x 2
+array with 12 µm channels, the west strip with the ingress, decoder,
+sequencer and memory test, and the east strip with the four prompt FIFO
+SRAMs, the merge and the ratio unit. A lane alone is in
+`runs/pictures/runoff_lane.png`.*
+
+**The design is not signed off.** The open items are listed below and in
+`signoff/pending`.
+
+## Targets and results
+
+Figures come from the sign-off runs recorded in `runs/` (`runs/runs.rst`
+names the commit of each). Figures that rest on the SRAM's typical view are
+estimates.
+
+| Target | Specification | Lane | Top | Run |
+| --- | --- | --- | --- | --- |
+| Clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +20.9 ps | +1.2 ps | signoff_lane, signoff_top |
+| Hold at FF | 8 ps uncertainty | +12.8 ps | +13.6 ps | signoff_lane, signoff_top |
+| Flat timing, both levels | as above | n/a | setup +3.2 ps, hold +13.0 ps (func); +942 / +16.2 ps (shift) | signoff_top |
+| Scan shift | 100 MHz, full scan | +4,189 ps, 4 chains flushed | +943 ps | signoff_lane, signoff_top |
+| Port budgets | image 450, prompt 400, ratio 500 ps | 550 ps outside (own budget), met | met | sdc and slack checks |
+| Throughput | at most 8,437 cycles a view | n/a | 8,243 (`view_cycles`) | bench |
+| Size | about 118,000 cells | 24,535 at synthesis | 16,871 at synthesis; 115,007 in all at `TOF_TAPS` = 3 | size |
+| Block outline | 2:1 | n/a | 542.7 x 271.4 µm | place |
+| Lane outline | 1.5:1 at 53% | 192.8 x 128.5 µm, 53.9% placed, 56.3% final | n/a | place |
+| Channels | at most 12 µm | n/a | 11.98 µm | place |
+| Layers | lane M1-M6 with a third of M6 free, top M1-M7, M8-M9 power | 670 of 2,008 M6 tracks free | M1-M7, M8/M9 mesh | floorplan check |
+| SLVT cells | at most 25% | 6.7% | 7.7% | signoff_lane, signoff_top |
+| Gated flops | at least 95% | 99.7% | 98.2% | shares script (placed) |
+| Idle power | at most 15% of the workload | n/a | 1.7% (estimate) | power script (placed) |
+| Two lanes | at most 60% of the workload | n/a | 53.5% (estimate) | power script (placed) |
+| SRAMs while idle or disabled | none enabled | none | none | power script (placed) |
+| IR drop at 1.25 x power | 3% per rail, 0.8% lane, 1.6% top | 0.41% | 9.2% VDD, 11.8% VSS | signoff_lane, signoff_top |
+| DRC | no class beyond a stock block's | 0 | classes on grid vias and some routes | signoff_lane, signoff_top |
+| LVS | clean | 0 opens, 0 shorts | clean | signoff_lane, signoff_top |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 | 26 of 30, 15 of 20 | mutants |
+| Coverage | 90% of lines and branches | 99.7%, 98.6% | passes | signoff_lane, signoff_top |
+| Memory test, final netlist | passes, fails on a fault | passes | passes | mbist check |
+
+
+## What is closed and what is open
+
+The RTL is frozen at commit 7e62599. The lane passes every sign-off check
+but mutants. The top's timing, logic, power and LVS checks pass, and its IR
+drop and DRC do not. Both levels are routed with no router violation.
+
+Open, each with its figure in `signoff/pending`:
+
+- **Lane mutants**, 24 of 30 against 26. The six survivors change no output
+  (`runs/mutants.rst` gives the argument for each), and one is proved equal by
+  a miter of its unit.
+- **Top IR drop**, 9.2% on VDD and 11.8% on VSS against 1.6%, worst at the
+  lane centres. The lanes' current enters the top grid through the lanes' M6
+  pins under too few M7 straps. Wider M7 straps and M8 pairs over each lane
+  are the next step.
+- **Top DRC**, classes that a stock block does not break: via spacing on the
+  grid's M6 to M8 vias (V6.S, V6.M7.AUX.2, V7.M8.AUX.2), which want cut
+  pitches on those connections, and a few route classes (M5.W.2, M4.W.5,
+  V1.S.4, M2.A.1).
+- **Levels**, since the lane has not passed a whole run at its own level.
+
+The design is therefore **not signed off**.
+
+
+## Using the repository
+
+You need the sign-off command `signoff`, which judges every level, and the
+tools that `tools/README.rst` names (synthesis, layout, simulation and
+equivalence) together with OpenROAD, KLayout, Verilator and Python 3 with
+NumPy. Everything that names those tools stands in `tools/`.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command (CI runs it with `-j 3`): lock, design, bench and mutants, the lane through placement with its equivalence check, early checks of both levels, the floorplan check |
+| `make cases` | the reference model's vectors in `tests/cases/` |
+| `make synth` | synthesis of the lane and the top |
+| `make lane` | the lane through routing, GDS and its views for the top |
+| `make place-top` | the top through placement with the lane's views |
+| `make signoff` | every level to GDS and the whole sign-off run with the project's own checks |
+
+`.ci/run` installs what CI needs and runs `make ci`.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the word lengths, pipeline,
+  memories, clocking, floorplan and power plan.
+- `doc/interface.rst`: every port and packet field, the ordering, reset, and
+  the outcome wherever requests meet on one resource.
+- `doc/design_review.rst`: the review's findings and the tests that cover them.
+- `flow/README.rst`: the layout stages and how they are called.
+- `runs/`: the run table and a record of each run that decided something.
