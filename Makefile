@@ -14,7 +14,10 @@ LANE_RTL := $(call design_files,designs/$(LANE).json,files)
 TOP_RTL := $(call design_files,designs/$(TOP).json,files)
 
 # Kit views
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 cell_libs = $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
