@@ -44,8 +44,10 @@ open(target, "w").write(text)
 PYTHON
 cp -r "$stages" "$work/in/stages"
 
-# Write the job. The reference has x where the RTL reads past the end of an
-# array (the findings list them), and any netlist value may stand there.
+# Write the job, with both test pins held at their functional value, since
+# the layout joins the inferred clock gates to the test enable. The reference
+# has x where the RTL reads past the end of an array (the findings list
+# them), and any netlist value may stand there.
 quoted=$(for lib in $LIBERTY; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -58,7 +60,7 @@ mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
 reset: {rst_n: 0}
 reset_cycles: 4
 hints: ['in/stages']
