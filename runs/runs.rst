@@ -109,3 +109,25 @@ recorded. The record named in the last column says what the run decided.
      - 26,022
      - 542.7 x 271.4
      - signoff_top.rst
+   * - lane
+     - final
+     - b61c5dc
+     - +19.0
+     - 0
+     - +13.2
+     - 0
+     - 0 (router)
+     - 31,257
+     - 192.8 x 128.5
+     - scan.rst
+   * - top
+     - sign-off
+     - 7b87332
+     - +16.1
+     - 0
+     - +13.2
+     - 0
+     - open
+     - 25,957
+     - 542.7 x 271.4
+     - signoff_top.rst

@@ -27,53 +27,53 @@ estimates.
 
 | Target | Specification | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +20.9 ps | +1.2 ps | signoff_lane, signoff_top |
-| Hold at FF | 8 ps uncertainty | +12.8 ps | +13.6 ps | signoff_lane, signoff_top |
-| Flat timing, both levels | as above | n/a | setup +3.2 ps, hold +13.0 ps (func); +942 / +16.2 ps (shift) | signoff_top |
-| Scan shift | 100 MHz, full scan | +4,189 ps, 4 chains flushed | +943 ps | signoff_lane, signoff_top |
-| Port budgets | image 450, prompt 400, ratio 500 ps | 550 ps outside (own budget), met | met | sdc and slack checks |
+| Setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +20.9 ps | +16.1 ps | signoff_lane, signoff_top |
+| Hold at FF | 8 ps uncertainty | +12.8 ps | +13.2 ps | signoff_lane, signoff_top |
+| Flat timing of both levels | as above | n/a | +3.2 ps setup, +13.0 ps hold (func) | flow's flat timing, commit 3d62110 |
+| Scan shift | 100 MHz, full scan | +4,189 ps; 4 chains of 1,447 flushed | +939 ps; all 20 chains flushed | signoff_lane, signoff_top, scan |
+| Clock skew at port registers | within 30 ps of the mean | 11.2 ps | within 11.3 ps | signoff_lane, signoff_top |
 | Throughput | at most 8,437 cycles a view | n/a | 8,243 (`view_cycles`) | bench |
 | Size | about 118,000 cells | 24,535 at synthesis | 16,871 at synthesis; 115,007 in all at `TOF_TAPS` = 3 | size |
 | Block outline | 2:1 | n/a | 542.7 x 271.4 µm | place |
-| Lane outline | 1.5:1 at 53% | 192.8 x 128.5 µm, 53.9% placed, 56.3% final | n/a | place |
-| Channels | at most 12 µm | n/a | 11.98 µm | place |
-| Layers | lane M1-M6 with a third of M6 free, top M1-M7, M8-M9 power | 670 of 2,008 M6 tracks free | M1-M7, M8/M9 mesh | floorplan check |
-| SLVT cells | at most 25% | 6.7% | 7.7% | signoff_lane, signoff_top |
-| Gated flops | at least 95% | 99.7% | 98.2% | shares script (placed) |
-| Idle power | at most 15% of the workload | n/a | 1.7% (estimate) | power script (placed) |
-| Two lanes | at most 60% of the workload | n/a | 53.5% (estimate) | power script (placed) |
-| SRAMs while idle or disabled | none enabled | none | none | power script (placed) |
-| IR drop at 1.25 x power | 3% per rail, 0.8% lane, 1.6% top | 0.41% | 9.2% VDD, 11.8% VSS | signoff_lane, signoff_top |
-| DRC | no class beyond a stock block's | 0 | classes on grid vias and some routes | signoff_lane, signoff_top |
+| Lane outline | 1.5:1 at 53% | 192.8 x 128.5 µm, 53.9% placed, 56.2% final | n/a | place |
+| Channels between lanes | at most 12 µm | n/a | 11.98 µm | place |
+| Layers | lane M1 to M6 with a third of M6 free; top M1 to M7, power on M8 and M9 | 670 of 2,008 M6 tracks free | M1 to M7, M8/M9 mesh | floorplan check |
+| SLVT cells | at most 25% | 4.9% | 8.6% | flow's final reports |
+| Gated flops | at least 95% | 99.7% | 98.2% | shares script |
+| Idle power | at most 15% of the workload | n/a | 1.7% (estimate, placed netlists) | power script |
+| Two lanes | at most 60% of the workload | n/a | 53.5% (estimate, placed netlists) | power script |
+| SRAMs while idle or in a disabled lane | none enabled | none | none | power script |
+| IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.41% | VDD 1.39%, **VSS 3.03%** | signoff_lane, signoff_top |
+| DRC | no class beyond a stock block's | 0 | **open** | signoff_lane, signoff_top |
 | LVS | clean | 0 opens, 0 shorts | clean | signoff_lane, signoff_top |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 | 26 of 30, 15 of 20 | mutants |
+| Gate-level bench | all runs, random and all-ones starts | passes | passes | signoff_lane, signoff_top |
+| Mutants | 26 of 30, 14 of 20 in control | **24 of 30**, 19 of 20 | 26 of 30 or more, control passes | mutants, CI |
 | Coverage | 90% of lines and branches | 99.7%, 98.6% | passes | signoff_lane, signoff_top |
-| Memory test, final netlist | passes, fails on a fault | passes | passes | mbist check |
-
+| Memory test of the final netlists | passes, fails on a fault | passes | passes (30,737 cycles) | ci_checks, mbist check |
+| Four-state reset | no control output unknown | passes | passes | reset check |
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 7e62599. The lane passes every sign-off check
-but mutants. The top's timing, logic, power and LVS checks pass, and its IR
-drop and DRC do not. Both levels are routed with no router violation.
+The RTL is frozen at commit 7e62599 (`runs/rtl_freeze.rst`). Both levels are
+routed with no router violation and meet setup and hold at every corner in
+both modes. The lane passes every sign-off check but mutants. The top passes
+every check that its last run finished but IR drop, and its DRC and mutant
+checks had not finished in that run.
 
 Open, each with its figure in `signoff/pending`:
 
 - **Lane mutants**, 24 of 30 against 26. The six survivors change no output
   (`runs/mutants.rst` gives the argument for each), and one is proved equal by
-  a miter of its unit.
-- **Top IR drop**, 9.2% on VDD and 11.8% on VSS against 1.6%, worst at the
-  lane centres. The lanes' current enters the top grid through the lanes' M6
-  pins under too few M7 straps. Wider M7 straps and M8 pairs over each lane
-  are the next step.
-- **Top DRC**, classes that a stock block does not break: via spacing on the
-  grid's M6 to M8 vias (V6.S, V6.M7.AUX.2, V7.M8.AUX.2), which want cut
-  pitches on those connections, and a few route classes (M5.W.2, M4.W.5,
-  V1.S.4, M2.A.1).
-- **Levels**, since the lane has not passed a whole run at its own level.
+  a miter of its unit. The design and the draw are left as they are.
+- **Top IR drop on VSS**, 3.03% against 1.6%, in the east strip. The bumps
+  alternate by column, so the strip that draws most of the top's own current
+  is farther from a VSS column than from a VDD one. VDD is at 1.39%.
+- **Top DRC**, classes that a stock block does not break, on the grid's vias
+  between M6 and M8 and on a few routes (`runs/signoff_top.rst`).
+- **Levels and record**, until the lane and the top have a whole run with
+  nothing failing.
 
 The design is therefore **not signed off**.
-
 
 ## Using the repository
 
