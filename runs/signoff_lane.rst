@@ -51,3 +51,14 @@ rules that stock blocks also break were not judged. The kit has no LVS deck,
 so LVS traced the GDS's metal and vias to the cells' pins and extracted no
 device. The SRAM has no layout and a typical view only, so every figure that
 rests on it is an estimate.
+
+Third run (commit 7b87332, clock-gate test pins joined)
+-------------------------------------------------------
+
+After the scan swap joined the inferred clock gates' test pins (``scan.rst``),
+the lane was routed again and run whole once more, recording its figures.
+The verdict was SIGNOFF OPEN: 26 checks passed and only mutants stayed open
+(24 of 30). Setup slack is +30.4 ps at SS, hold slack +12.5 ps at FF, shift
+setup +4,180 ps, IR drop 0.433%, 31,257 placed cells at 56.2%, clock skew
+19.8 ps and port skew 11.8 ps, 0 router and DRC violations, 99.7% of lines
+and 98.6% of branches covered, and every gate-level run passes.

@@ -27,11 +27,11 @@ estimates.
 
 | Target | Specification | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +20.9 ps | +16.1 ps | signoff_lane, signoff_top |
-| Hold at FF | 8 ps uncertainty | +12.8 ps | +13.2 ps | signoff_lane, signoff_top |
+| Setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +30.4 ps | +16.1 ps | signoff_lane, signoff_top |
+| Hold at FF | 8 ps uncertainty | +12.5 ps | +13.2 ps | signoff_lane, signoff_top |
 | Flat timing of both levels | as above | n/a | +3.2 ps setup, +13.0 ps hold (func) | flow's flat timing, commit 3d62110 |
-| Scan shift | 100 MHz, full scan | +4,189 ps; 4 chains of 1,447 flushed | +939 ps; all 20 chains flushed | signoff_lane, signoff_top, scan |
-| Clock skew at port registers | within 30 ps of the mean | 11.2 ps | within 11.3 ps | signoff_lane, signoff_top |
+| Scan shift | 100 MHz, full scan | +4,180 ps; 4 chains of 1,447 flushed | +939 ps; all 20 chains flushed | signoff_lane, signoff_top, scan |
+| Clock skew at port registers | within 30 ps of the mean | 11.8 ps | within 11.3 ps | signoff_lane, signoff_top |
 | Throughput | at most 8,437 cycles a view | n/a | 8,243 (`view_cycles`) | bench |
 | Size | about 118,000 cells | 24,535 at synthesis | 16,871 at synthesis; 115,007 in all at `TOF_TAPS` = 3 | size |
 | Block outline | 2:1 | n/a | 542.7 x 271.4 µm | place |
@@ -43,7 +43,7 @@ estimates.
 | Idle power | at most 15% of the workload | n/a | 1.7% (estimate, placed netlists) | power script |
 | Two lanes | at most 60% of the workload | n/a | 53.5% (estimate, placed netlists) | power script |
 | SRAMs while idle or in a disabled lane | none enabled | none | none | power script |
-| IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.41% | VDD 1.39%, **VSS 3.03%** | signoff_lane, signoff_top |
+| IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.43% | VDD 1.39%, **VSS 3.03%** | signoff_lane, signoff_top |
 | DRC | no class beyond a stock block's | 0 | **open** | signoff_lane, signoff_top |
 | LVS | clean | 0 opens, 0 shorts | clean | signoff_lane, signoff_top |
 | Gate-level bench | all runs, random and all-ones starts | passes | passes | signoff_lane, signoff_top |
@@ -56,8 +56,8 @@ estimates.
 
 The RTL is frozen at commit 7e62599 (`runs/rtl_freeze.rst`). Both levels are
 routed with no router violation and meet setup and hold at every corner in
-both modes. The lane passes every sign-off check but mutants. The top passes
-every check that its last run finished but IR drop, and its DRC and mutant
+both modes. The lane's last whole run ends SIGNOFF OPEN: every check passes but mutants. The top passes
+every check that its last run finished but IR drop on VSS, and its DRC and mutant
 checks had not finished in that run.
 
 Open, each with its figure in `signoff/pending`:
