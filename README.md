@@ -40,9 +40,9 @@ estimates.
 | Layers | lane M1 to M6 with a third of M6 free; top M1 to M7, power on M8 and M9 | 670 of 2,008 M6 tracks free | M1 to M7, M8/M9 mesh | floorplan check |
 | SLVT cells | at most 25% | 4.9% | 8.6% | flow's final reports |
 | Gated flops | at least 95% | 99.7% | 98.2% | shares script |
-| Idle power | at most 15% of the workload | n/a | 1.7% (estimate, placed netlists) | power script |
-| Two lanes | at most 60% of the workload | n/a | 53.5% (estimate, placed netlists) | power script |
-| SRAMs while idle or in a disabled lane | none enabled | none | none | power script |
+| Idle power | at most 15% of the workload | n/a | 3.9% (final netlists, parasitics) | power |
+| Two lanes | at most 60% of the workload | n/a | 54.2% (final netlists, parasitics) | power |
+| SRAMs while idle or in a disabled lane | none enabled | none | none | power |
 | IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.43% | VDD 1.39%, **VSS 3.03%** | signoff_lane, signoff_top |
 | DRC | no class beyond a stock block's | 0 | **open** | signoff_lane, signoff_top |
 | LVS | clean | 0 opens, 0 shorts | clean | signoff_lane, signoff_top |
