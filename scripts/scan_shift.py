@@ -26,7 +26,7 @@ def fail(message):
 
 
 def shell(command):
-    """Run a step of the shared shell helpers and return its output."""
+    """Run a step of the common shell functions and return its output."""
     script = f"check_name=scan_shift; check_verdict=SCAN_SHIFT; source scripts/check_common.sh; {command}"
     result = subprocess.run(["bash", "-c", script], cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
