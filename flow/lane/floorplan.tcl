@@ -114,6 +114,49 @@ set pin_grid [$block findTrackGrid [[$db getTech] findLayer $pin_layer_horizonta
 set pin_tracks [$pin_grid getGridY]
 set pin_pitch [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]
 set orients {north {left MY right R0} south {left R180 right MX}}
+
+# The M5 straps cross the SRAMs' M4 supply pins, which begin 48 nm from the
+# signal pins at the pin edge. A strap over the start of those pins puts a
+# via pad there, 25 nm beside the wire that lands on the signal pin, which
+# breaks the M4 line-end spacing (M4.S.2, 40 nm). Move such an SRAM away from
+# it to the east by whole sites until no strap lies within strap_clearance
+# of its pin edge; the pairs further east move with it, so the pin channels
+# keep at least their width and no SRAMs overlap.
+set strap_width [dict get $m5_strap width]
+set strap_start [expr {$core_margin + [dict get $m5_strap offset] - $strap_width / 2.0}]
+set strap_end [expr {$strap_start + 2.0 * $strap_width + [dict get $m5_strap spacing]}]
+set strap_pitch [dict get $m5_strap pitch]
+proc strap_near {edge} {
+  global strap_start strap_end strap_pitch strap_clearance
+  set low [expr {$edge - $strap_clearance}]
+  set high [expr {$edge + $strap_clearance}]
+  set k [expr {floor(($low - $strap_end) / $strap_pitch)}]
+  for {} {$strap_start + $k * $strap_pitch < $high} {set k [expr {$k + 1}]} {
+    if {$strap_end + $k * $strap_pitch > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+set cursor [expr {$core_x0 + $strip}]
+for {set column 0} {$column < 3} {incr column} {
+  set left $cursor
+  while {[strap_near [expr {$left + $sram_width}]]} {
+    set left [expr {$left + $site_width}]
+  }
+  set right [expr {$left + $sram_width + $sram_pin_channel}]
+  while {[strap_near $right]} {
+    set right [expr {$right + $site_width}]
+  }
+  dict set sram_x $column left $left
+  dict set sram_x $column right $right
+  set cursor [expr {$right + $sram_width}]
+  puts [format "SRAM pair %d at %.3f and %.3f um, pin channel %.3f um" $column $left $right \
+    [expr {$right - $left - $sram_width}]]
+}
+if {$cursor > $core_x1 - 10.0} {
+  error [format "the SRAM pairs end at %.3f um, too near the core's east edge" $cursor]
+}
 set n 0
 foreach entry $ordered {
   set inst [lindex $entry 1]
@@ -121,10 +164,7 @@ foreach entry $ordered {
   set column [expr {$n % 3}]
   set row [expr {$bank < 2 ? "north" : "south"}]
   set side [expr {$bank % 2 == 0 ? "left" : "right"}]
-  set x [expr {$core_x0 + $strip + $column * $pair_width}]
-  if {$side eq "right"} {
-    set x [expr {$x + $sram_width + $sram_pin_channel}]
-  }
+  set x [dict get $sram_x $column $side]
   set y [expr {$row eq "north" ? $north_y : $south_y}]
   set orient [dict get $orients $row $side]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -149,8 +189,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Put the clock in the middle of the centre pin channel, facing the top's
 # clock trunk, and the test pins beside it
-set channel_x0 [expr {$core_x0 + $strip + $pair_width + $sram_width}]
-set channel_x1 [expr {$channel_x0 + $sram_pin_channel}]
+set channel_x0 [expr {[dict get $sram_x 1 left] + $sram_width}]
+set channel_x1 [dict get $sram_x 1 right]
 set channel_mid [expr {($channel_x0 + $channel_x1) / 2.0}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $channel_mid 0] -force_to_die_boundary
 

@@ -10,6 +10,7 @@ set tap_distance 25.0
 set sram_master fakeram_256x64
 set sram_pin_channel 15.12
 set macro_halo 2.0
+set strap_clearance 0.3
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set south_pins {clk test_mode scan_en scan_in* scan_out*}
