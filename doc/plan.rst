@@ -398,9 +398,10 @@ drops add. SRAM power for the analysis follows the specification's rule of
 3 mW for an SRAM accessed every cycle, scaled by its enable duty, and 0.05 mW
 when it is not accessed.
 
-VDD and VSS bumps alternate on one 50 µm array over the block, so each rail has
-a bump every 50 µm in one axis and every 100 µm in the other, about 27 bumps
-per rail over the block. The IR analysis takes exactly those positions as its
+VDD and VSS bumps alternate along both axes of one 50 µm array over the block,
+as on a checkerboard, so each rail has a bump every 100 µm along a row or a
+column and its nearest bumps of the same rail stand 71 µm away on the
+diagonals, about 27 bumps per rail over the block. The IR analysis takes exactly those positions as its
 sources, and the top's M7 to M9 grid is sized for them.
 
 Timing budgets at the slow corner

@@ -2,10 +2,11 @@
 
 # The bumps stand on one 50 um array centred on the block, over the M9
 # strap pairs (one pair a bump column) and every second M8 pair (one a bump
-# row). The rails alternate by column, so each rail has a bump every 50 um
-# along y and every 100 um along x. A bump feeds its own rail's M9 strap
-# over the length of its pad, so each bump is given as three points along
-# that strap.
+# row). The rails alternate along both axes, as on a checkerboard, so each
+# rail has a bump every 100 um along a column or a row and its nearest
+# bumps of its own rail stand 71 um away on the diagonals. A bump feeds its
+# own rail's M9 strap over the length of its pad, so each bump is given as
+# three points along that strap.
 #
 #   tclsh scripts/bump_sources.tcl build/runoff/final.def
 # prints the sources of the [power] table.
@@ -69,22 +70,24 @@ for {set i [expr {$nearest % 2}]} {$i < [llength $pairs]} {incr i 2} {
 
 # Give each bump three points along its rail's strap
 set points {VDD {} VSS {}}
-set index 0
+set column_index 0
 foreach column $columns {
-  set net [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
-  set x ""
-  foreach strap [dict keys [dict get $straps $net M9]] {
-    if {$x eq "" || abs($strap - $column) < abs($x - $column)} {
-      set x $strap
-    }
-  }
+  set row_index 0
   foreach row $rows {
+    set net [expr {($column_index + $row_index) % 2 == 0 ? "VDD" : "VSS"}]
+    set x ""
+    foreach strap [dict keys [dict get $straps $net M9]] {
+      if {$x eq "" || abs($strap - $column) < abs($x - $column)} {
+        set x $strap
+      }
+    }
     foreach step [list -$pad_half_length 0 $pad_half_length] {
       set y [expr {$row / $units + $step}]
       dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {double($x) / $units}] $y]
     }
+    incr row_index
   }
-  incr index
+  incr column_index
 }
 puts stderr [format "%d bump columns, %d rows, %d VDD and %d VSS bumps" [llength $columns] [llength $rows] \
   [expr {[llength [dict get $points VDD]] / 3}] [expr {[llength [dict get $points VSS]] / 3}]]

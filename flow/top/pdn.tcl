@@ -43,7 +43,9 @@ add_pdn_stripe -grid top -layer M7 {*}[dict_options $m7_strap]
 add_pdn_stripe -grid top -layer M8 {*}[dict_options $m8_strap]
 add_pdn_stripe -grid top -layer M9 {*}[dict_options $m9_strap]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacked vias from the rails to the M7 straps end in V6 arrays under the
+# 0.544 um straps, whose default cut pitch breaks the V6 spacing (45 nm)
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Space the M8 to M9 cuts wider than the default array, which breaks the
@@ -55,10 +57,11 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-# Join the SRAMs' M4 supply pins to the M7 straps that cross them
+# Join the SRAMs' M4 supply pins to the M7 straps that cross them, with the
+# same V6 cut pitch
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M7}
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
