@@ -149,7 +149,7 @@ VIEW_STAGE ?= $(if $(wildcard $(LANE_RESULTS)/final.odb),final,5_place)
 $(LANE_LEF): flow/lane/abstract.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb
 	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/abstract.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE))
 
-$(LANE_RESULTS)/$(LANE)_%.lib: flow/lane/timing_view.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb constraints/$(LANE)_func.sdc
+$(LANE_RESULTS)/$(LANE)_%.lib: flow/common/timing_view.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb constraints/$(LANE)_func.sdc
 	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/timing_view_$*.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$*)
 
 LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
@@ -161,6 +161,19 @@ $(eval $(call stage,$(TOP),6_cts,flow/top/cts.tcl,$(TOP_RESULTS)/5_place.odb flo
 $(eval $(call stage,$(TOP),7_groute,flow/top/groute.tcl,$(TOP_RESULTS)/6_cts.odb,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),8_droute,flow/top/droute.tcl,$(TOP_RESULTS)/7_groute.odb,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),final,flow/top/final.tcl,$(TOP_RESULTS)/8_droute.odb $(LANE_RESULTS)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
+
+# Top hand-off views from the final database: the abstract, and one timing
+# view a corner, each written in a session of its own from the constraints
+# without their driving cells
+TOP_LEF := $(TOP_RESULTS)/$(TOP).lef
+$(TOP_LEF): flow/top/abstract.tcl $(TOP_RESULTS)/final.odb
+	$(call layout,$<,$(TOP),$(TOP_RESULTS)/logs/abstract.log,$(TOP_LAYOUT_ENV))
+
+$(TOP_RESULTS)/$(TOP)_%.lib: flow/common/timing_view.tcl $(TOP_RESULTS)/final.odb constraints/$(TOP)_func.sdc $(LANE_VIEWS)
+	$(call layout,$<,$(TOP),$(TOP_RESULTS)/logs/timing_view_$*.log,$(TOP_LAYOUT_ENV) VIEW_STAGE=final CORNER=$*)
+
+TOP_VIEWS := $(TOP_LEF) $(foreach corner,slow typical fast,$(TOP_RESULTS)/$(TOP)_$(corner).lib)
+top-views: $(TOP_VIEWS)
 
 floorplan-lane: $(LANE_RESULTS)/1_floorplan.odb
 place-lane: $(LANE_RESULTS)/5_place.odb
@@ -240,7 +253,7 @@ sim: $(CASES_STAMP)
 
 # The whole sign-off: both levels to GDS, the command at each level, then the
 # project's own checks on the final netlists
-signoff: lane top check-floorplan check-floorplan-top flat-timing
+signoff: lane top top-views check-floorplan check-floorplan-top flat-timing
 	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v

@@ -1,4 +1,4 @@
-# Lane timing view
+# Timing view of a level, one corner a session
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
