@@ -55,174 +55,393 @@ macro_mw.fakeram_256x64 = 0.78
 
 # The bumps of both rails, from scripts/bump_sources.tcl on the final DEF:
 # one 50 um array over the block with the rails alternating along both axes
-# (a checkerboard), each bump as three points along its rail's M9 strap
-# under the pad
+# (a checkerboard); each 16 um pad lands on the M9 straps of its rail under
+# it, each of those given as three points along the pad
 sources.VDD = [
-  ["M9", 22.350, 27.875],
-  ["M9", 22.350, 34.875],
-  ["M9", 22.350, 41.875],
-  ["M9", 22.350, 127.875],
-  ["M9", 22.350, 134.875],
-  ["M9", 22.350, 141.875],
-  ["M9", 22.350, 227.875],
-  ["M9", 22.350, 234.875],
-  ["M9", 22.350, 241.875],
-  ["M9", 72.350, 77.875],
-  ["M9", 72.350, 84.875],
-  ["M9", 72.350, 91.875],
-  ["M9", 72.350, 177.875],
-  ["M9", 72.350, 184.875],
-  ["M9", 72.350, 191.875],
-  ["M9", 122.350, 27.875],
-  ["M9", 122.350, 34.875],
-  ["M9", 122.350, 41.875],
-  ["M9", 122.350, 127.875],
-  ["M9", 122.350, 134.875],
-  ["M9", 122.350, 141.875],
-  ["M9", 122.350, 227.875],
-  ["M9", 122.350, 234.875],
-  ["M9", 122.350, 241.875],
-  ["M9", 172.350, 77.875],
-  ["M9", 172.350, 84.875],
-  ["M9", 172.350, 91.875],
-  ["M9", 172.350, 177.875],
-  ["M9", 172.350, 184.875],
-  ["M9", 172.350, 191.875],
-  ["M9", 222.350, 27.875],
-  ["M9", 222.350, 34.875],
-  ["M9", 222.350, 41.875],
-  ["M9", 222.350, 127.875],
-  ["M9", 222.350, 134.875],
-  ["M9", 222.350, 141.875],
-  ["M9", 222.350, 227.875],
-  ["M9", 222.350, 234.875],
-  ["M9", 222.350, 241.875],
-  ["M9", 272.350, 77.875],
-  ["M9", 272.350, 84.875],
-  ["M9", 272.350, 91.875],
-  ["M9", 272.350, 177.875],
-  ["M9", 272.350, 184.875],
-  ["M9", 272.350, 191.875],
-  ["M9", 322.350, 27.875],
-  ["M9", 322.350, 34.875],
-  ["M9", 322.350, 41.875],
-  ["M9", 322.350, 127.875],
-  ["M9", 322.350, 134.875],
-  ["M9", 322.350, 141.875],
-  ["M9", 322.350, 227.875],
-  ["M9", 322.350, 234.875],
-  ["M9", 322.350, 241.875],
-  ["M9", 372.350, 77.875],
-  ["M9", 372.350, 84.875],
-  ["M9", 372.350, 91.875],
-  ["M9", 372.350, 177.875],
-  ["M9", 372.350, 184.875],
-  ["M9", 372.350, 191.875],
-  ["M9", 422.350, 27.875],
-  ["M9", 422.350, 34.875],
-  ["M9", 422.350, 41.875],
-  ["M9", 422.350, 127.875],
-  ["M9", 422.350, 134.875],
-  ["M9", 422.350, 141.875],
-  ["M9", 422.350, 227.875],
-  ["M9", 422.350, 234.875],
-  ["M9", 422.350, 241.875],
-  ["M9", 472.350, 77.875],
-  ["M9", 472.350, 84.875],
-  ["M9", 472.350, 91.875],
-  ["M9", 472.350, 177.875],
-  ["M9", 472.350, 184.875],
-  ["M9", 472.350, 191.875],
-  ["M9", 522.350, 27.875],
-  ["M9", 522.350, 34.875],
-  ["M9", 522.350, 41.875],
-  ["M9", 522.350, 127.875],
-  ["M9", 522.350, 134.875],
-  ["M9", 522.350, 141.875],
-  ["M9", 522.350, 227.875],
-  ["M9", 522.350, 234.875],
-  ["M9", 522.350, 241.875],
+  ["M9", 19.850, 28.675],
+  ["M9", 19.850, 35.675],
+  ["M9", 19.850, 42.675],
+  ["M9", 25.850, 28.675],
+  ["M9", 25.850, 35.675],
+  ["M9", 25.850, 42.675],
+  ["M9", 19.850, 128.675],
+  ["M9", 19.850, 135.675],
+  ["M9", 19.850, 142.675],
+  ["M9", 25.850, 128.675],
+  ["M9", 25.850, 135.675],
+  ["M9", 25.850, 142.675],
+  ["M9", 19.850, 228.675],
+  ["M9", 19.850, 235.675],
+  ["M9", 19.850, 242.675],
+  ["M9", 25.850, 228.675],
+  ["M9", 25.850, 235.675],
+  ["M9", 25.850, 242.675],
+  ["M9", 67.850, 78.675],
+  ["M9", 67.850, 85.675],
+  ["M9", 67.850, 92.675],
+  ["M9", 73.850, 78.675],
+  ["M9", 73.850, 85.675],
+  ["M9", 73.850, 92.675],
+  ["M9", 67.850, 178.675],
+  ["M9", 67.850, 185.675],
+  ["M9", 67.850, 192.675],
+  ["M9", 73.850, 178.675],
+  ["M9", 73.850, 185.675],
+  ["M9", 73.850, 192.675],
+  ["M9", 115.850, 28.675],
+  ["M9", 115.850, 35.675],
+  ["M9", 115.850, 42.675],
+  ["M9", 121.850, 28.675],
+  ["M9", 121.850, 35.675],
+  ["M9", 121.850, 42.675],
+  ["M9", 127.850, 28.675],
+  ["M9", 127.850, 35.675],
+  ["M9", 127.850, 42.675],
+  ["M9", 115.850, 128.675],
+  ["M9", 115.850, 135.675],
+  ["M9", 115.850, 142.675],
+  ["M9", 121.850, 128.675],
+  ["M9", 121.850, 135.675],
+  ["M9", 121.850, 142.675],
+  ["M9", 127.850, 128.675],
+  ["M9", 127.850, 135.675],
+  ["M9", 127.850, 142.675],
+  ["M9", 115.850, 228.675],
+  ["M9", 115.850, 235.675],
+  ["M9", 115.850, 242.675],
+  ["M9", 121.850, 228.675],
+  ["M9", 121.850, 235.675],
+  ["M9", 121.850, 242.675],
+  ["M9", 127.850, 228.675],
+  ["M9", 127.850, 235.675],
+  ["M9", 127.850, 242.675],
+  ["M9", 169.850, 78.675],
+  ["M9", 169.850, 85.675],
+  ["M9", 169.850, 92.675],
+  ["M9", 175.850, 78.675],
+  ["M9", 175.850, 85.675],
+  ["M9", 175.850, 92.675],
+  ["M9", 169.850, 178.675],
+  ["M9", 169.850, 185.675],
+  ["M9", 169.850, 192.675],
+  ["M9", 175.850, 178.675],
+  ["M9", 175.850, 185.675],
+  ["M9", 175.850, 192.675],
+  ["M9", 217.850, 28.675],
+  ["M9", 217.850, 35.675],
+  ["M9", 217.850, 42.675],
+  ["M9", 223.850, 28.675],
+  ["M9", 223.850, 35.675],
+  ["M9", 223.850, 42.675],
+  ["M9", 217.850, 128.675],
+  ["M9", 217.850, 135.675],
+  ["M9", 217.850, 142.675],
+  ["M9", 223.850, 128.675],
+  ["M9", 223.850, 135.675],
+  ["M9", 223.850, 142.675],
+  ["M9", 217.850, 228.675],
+  ["M9", 217.850, 235.675],
+  ["M9", 217.850, 242.675],
+  ["M9", 223.850, 228.675],
+  ["M9", 223.850, 235.675],
+  ["M9", 223.850, 242.675],
+  ["M9", 265.850, 78.675],
+  ["M9", 265.850, 85.675],
+  ["M9", 265.850, 92.675],
+  ["M9", 271.850, 78.675],
+  ["M9", 271.850, 85.675],
+  ["M9", 271.850, 92.675],
+  ["M9", 277.850, 78.675],
+  ["M9", 277.850, 85.675],
+  ["M9", 277.850, 92.675],
+  ["M9", 265.850, 178.675],
+  ["M9", 265.850, 185.675],
+  ["M9", 265.850, 192.675],
+  ["M9", 271.850, 178.675],
+  ["M9", 271.850, 185.675],
+  ["M9", 271.850, 192.675],
+  ["M9", 277.850, 178.675],
+  ["M9", 277.850, 185.675],
+  ["M9", 277.850, 192.675],
+  ["M9", 319.850, 28.675],
+  ["M9", 319.850, 35.675],
+  ["M9", 319.850, 42.675],
+  ["M9", 325.850, 28.675],
+  ["M9", 325.850, 35.675],
+  ["M9", 325.850, 42.675],
+  ["M9", 319.850, 128.675],
+  ["M9", 319.850, 135.675],
+  ["M9", 319.850, 142.675],
+  ["M9", 325.850, 128.675],
+  ["M9", 325.850, 135.675],
+  ["M9", 325.850, 142.675],
+  ["M9", 319.850, 228.675],
+  ["M9", 319.850, 235.675],
+  ["M9", 319.850, 242.675],
+  ["M9", 325.850, 228.675],
+  ["M9", 325.850, 235.675],
+  ["M9", 325.850, 242.675],
+  ["M9", 367.850, 78.675],
+  ["M9", 367.850, 85.675],
+  ["M9", 367.850, 92.675],
+  ["M9", 373.850, 78.675],
+  ["M9", 373.850, 85.675],
+  ["M9", 373.850, 92.675],
+  ["M9", 367.850, 178.675],
+  ["M9", 367.850, 185.675],
+  ["M9", 367.850, 192.675],
+  ["M9", 373.850, 178.675],
+  ["M9", 373.850, 185.675],
+  ["M9", 373.850, 192.675],
+  ["M9", 415.850, 28.675],
+  ["M9", 415.850, 35.675],
+  ["M9", 415.850, 42.675],
+  ["M9", 421.850, 28.675],
+  ["M9", 421.850, 35.675],
+  ["M9", 421.850, 42.675],
+  ["M9", 427.850, 28.675],
+  ["M9", 427.850, 35.675],
+  ["M9", 427.850, 42.675],
+  ["M9", 415.850, 128.675],
+  ["M9", 415.850, 135.675],
+  ["M9", 415.850, 142.675],
+  ["M9", 421.850, 128.675],
+  ["M9", 421.850, 135.675],
+  ["M9", 421.850, 142.675],
+  ["M9", 427.850, 128.675],
+  ["M9", 427.850, 135.675],
+  ["M9", 427.850, 142.675],
+  ["M9", 415.850, 228.675],
+  ["M9", 415.850, 235.675],
+  ["M9", 415.850, 242.675],
+  ["M9", 421.850, 228.675],
+  ["M9", 421.850, 235.675],
+  ["M9", 421.850, 242.675],
+  ["M9", 427.850, 228.675],
+  ["M9", 427.850, 235.675],
+  ["M9", 427.850, 242.675],
+  ["M9", 469.850, 78.675],
+  ["M9", 469.850, 85.675],
+  ["M9", 469.850, 92.675],
+  ["M9", 475.850, 78.675],
+  ["M9", 475.850, 85.675],
+  ["M9", 475.850, 92.675],
+  ["M9", 469.850, 178.675],
+  ["M9", 469.850, 185.675],
+  ["M9", 469.850, 192.675],
+  ["M9", 475.850, 178.675],
+  ["M9", 475.850, 185.675],
+  ["M9", 475.850, 192.675],
+  ["M9", 517.850, 28.675],
+  ["M9", 517.850, 35.675],
+  ["M9", 517.850, 42.675],
+  ["M9", 523.850, 28.675],
+  ["M9", 523.850, 35.675],
+  ["M9", 523.850, 42.675],
+  ["M9", 517.850, 128.675],
+  ["M9", 517.850, 135.675],
+  ["M9", 517.850, 142.675],
+  ["M9", 523.850, 128.675],
+  ["M9", 523.850, 135.675],
+  ["M9", 523.850, 142.675],
+  ["M9", 517.850, 228.675],
+  ["M9", 517.850, 235.675],
+  ["M9", 517.850, 242.675],
+  ["M9", 523.850, 228.675],
+  ["M9", 523.850, 235.675],
+  ["M9", 523.850, 242.675],
 ]
 sources.VSS = [
-  ["M9", 18.750, 77.875],
-  ["M9", 18.750, 84.875],
-  ["M9", 18.750, 91.875],
-  ["M9", 18.750, 177.875],
-  ["M9", 18.750, 184.875],
-  ["M9", 18.750, 191.875],
-  ["M9", 68.750, 27.875],
-  ["M9", 68.750, 34.875],
-  ["M9", 68.750, 41.875],
-  ["M9", 68.750, 127.875],
-  ["M9", 68.750, 134.875],
-  ["M9", 68.750, 141.875],
-  ["M9", 68.750, 227.875],
-  ["M9", 68.750, 234.875],
-  ["M9", 68.750, 241.875],
-  ["M9", 118.750, 77.875],
-  ["M9", 118.750, 84.875],
-  ["M9", 118.750, 91.875],
-  ["M9", 118.750, 177.875],
-  ["M9", 118.750, 184.875],
-  ["M9", 118.750, 191.875],
-  ["M9", 168.750, 27.875],
-  ["M9", 168.750, 34.875],
-  ["M9", 168.750, 41.875],
-  ["M9", 168.750, 127.875],
-  ["M9", 168.750, 134.875],
-  ["M9", 168.750, 141.875],
-  ["M9", 168.750, 227.875],
-  ["M9", 168.750, 234.875],
-  ["M9", 168.750, 241.875],
-  ["M9", 218.750, 77.875],
-  ["M9", 218.750, 84.875],
-  ["M9", 218.750, 91.875],
-  ["M9", 218.750, 177.875],
-  ["M9", 218.750, 184.875],
-  ["M9", 218.750, 191.875],
-  ["M9", 268.750, 27.875],
-  ["M9", 268.750, 34.875],
-  ["M9", 268.750, 41.875],
-  ["M9", 268.750, 127.875],
-  ["M9", 268.750, 134.875],
-  ["M9", 268.750, 141.875],
-  ["M9", 268.750, 227.875],
-  ["M9", 268.750, 234.875],
-  ["M9", 268.750, 241.875],
-  ["M9", 318.750, 77.875],
-  ["M9", 318.750, 84.875],
-  ["M9", 318.750, 91.875],
-  ["M9", 318.750, 177.875],
-  ["M9", 318.750, 184.875],
-  ["M9", 318.750, 191.875],
-  ["M9", 368.750, 27.875],
-  ["M9", 368.750, 34.875],
-  ["M9", 368.750, 41.875],
-  ["M9", 368.750, 127.875],
-  ["M9", 368.750, 134.875],
-  ["M9", 368.750, 141.875],
-  ["M9", 368.750, 227.875],
-  ["M9", 368.750, 234.875],
-  ["M9", 368.750, 241.875],
-  ["M9", 418.750, 77.875],
-  ["M9", 418.750, 84.875],
-  ["M9", 418.750, 91.875],
-  ["M9", 418.750, 177.875],
-  ["M9", 418.750, 184.875],
-  ["M9", 418.750, 191.875],
-  ["M9", 468.750, 27.875],
-  ["M9", 468.750, 34.875],
-  ["M9", 468.750, 41.875],
-  ["M9", 468.750, 127.875],
-  ["M9", 468.750, 134.875],
-  ["M9", 468.750, 141.875],
-  ["M9", 468.750, 227.875],
-  ["M9", 468.750, 234.875],
-  ["M9", 468.750, 241.875],
-  ["M9", 518.750, 77.875],
-  ["M9", 518.750, 84.875],
-  ["M9", 518.750, 91.875],
-  ["M9", 518.750, 177.875],
-  ["M9", 518.750, 184.875],
-  ["M9", 518.750, 191.875],
+  ["M9", 16.850, 78.675],
+  ["M9", 16.850, 85.675],
+  ["M9", 16.850, 92.675],
+  ["M9", 22.850, 78.675],
+  ["M9", 22.850, 85.675],
+  ["M9", 22.850, 92.675],
+  ["M9", 16.850, 178.675],
+  ["M9", 16.850, 185.675],
+  ["M9", 16.850, 192.675],
+  ["M9", 22.850, 178.675],
+  ["M9", 22.850, 185.675],
+  ["M9", 22.850, 192.675],
+  ["M9", 64.850, 28.675],
+  ["M9", 64.850, 35.675],
+  ["M9", 64.850, 42.675],
+  ["M9", 70.850, 28.675],
+  ["M9", 70.850, 35.675],
+  ["M9", 70.850, 42.675],
+  ["M9", 76.850, 28.675],
+  ["M9", 76.850, 35.675],
+  ["M9", 76.850, 42.675],
+  ["M9", 64.850, 128.675],
+  ["M9", 64.850, 135.675],
+  ["M9", 64.850, 142.675],
+  ["M9", 70.850, 128.675],
+  ["M9", 70.850, 135.675],
+  ["M9", 70.850, 142.675],
+  ["M9", 76.850, 128.675],
+  ["M9", 76.850, 135.675],
+  ["M9", 76.850, 142.675],
+  ["M9", 64.850, 228.675],
+  ["M9", 64.850, 235.675],
+  ["M9", 64.850, 242.675],
+  ["M9", 70.850, 228.675],
+  ["M9", 70.850, 235.675],
+  ["M9", 70.850, 242.675],
+  ["M9", 76.850, 228.675],
+  ["M9", 76.850, 235.675],
+  ["M9", 76.850, 242.675],
+  ["M9", 118.850, 78.675],
+  ["M9", 118.850, 85.675],
+  ["M9", 118.850, 92.675],
+  ["M9", 124.850, 78.675],
+  ["M9", 124.850, 85.675],
+  ["M9", 124.850, 92.675],
+  ["M9", 118.850, 178.675],
+  ["M9", 118.850, 185.675],
+  ["M9", 118.850, 192.675],
+  ["M9", 124.850, 178.675],
+  ["M9", 124.850, 185.675],
+  ["M9", 124.850, 192.675],
+  ["M9", 166.850, 28.675],
+  ["M9", 166.850, 35.675],
+  ["M9", 166.850, 42.675],
+  ["M9", 172.850, 28.675],
+  ["M9", 172.850, 35.675],
+  ["M9", 172.850, 42.675],
+  ["M9", 166.850, 128.675],
+  ["M9", 166.850, 135.675],
+  ["M9", 166.850, 142.675],
+  ["M9", 172.850, 128.675],
+  ["M9", 172.850, 135.675],
+  ["M9", 172.850, 142.675],
+  ["M9", 166.850, 228.675],
+  ["M9", 166.850, 235.675],
+  ["M9", 166.850, 242.675],
+  ["M9", 172.850, 228.675],
+  ["M9", 172.850, 235.675],
+  ["M9", 172.850, 242.675],
+  ["M9", 214.850, 78.675],
+  ["M9", 214.850, 85.675],
+  ["M9", 214.850, 92.675],
+  ["M9", 220.850, 78.675],
+  ["M9", 220.850, 85.675],
+  ["M9", 220.850, 92.675],
+  ["M9", 226.850, 78.675],
+  ["M9", 226.850, 85.675],
+  ["M9", 226.850, 92.675],
+  ["M9", 214.850, 178.675],
+  ["M9", 214.850, 185.675],
+  ["M9", 214.850, 192.675],
+  ["M9", 220.850, 178.675],
+  ["M9", 220.850, 185.675],
+  ["M9", 220.850, 192.675],
+  ["M9", 226.850, 178.675],
+  ["M9", 226.850, 185.675],
+  ["M9", 226.850, 192.675],
+  ["M9", 268.850, 28.675],
+  ["M9", 268.850, 35.675],
+  ["M9", 268.850, 42.675],
+  ["M9", 274.850, 28.675],
+  ["M9", 274.850, 35.675],
+  ["M9", 274.850, 42.675],
+  ["M9", 268.850, 128.675],
+  ["M9", 268.850, 135.675],
+  ["M9", 268.850, 142.675],
+  ["M9", 274.850, 128.675],
+  ["M9", 274.850, 135.675],
+  ["M9", 274.850, 142.675],
+  ["M9", 268.850, 228.675],
+  ["M9", 268.850, 235.675],
+  ["M9", 268.850, 242.675],
+  ["M9", 274.850, 228.675],
+  ["M9", 274.850, 235.675],
+  ["M9", 274.850, 242.675],
+  ["M9", 316.850, 78.675],
+  ["M9", 316.850, 85.675],
+  ["M9", 316.850, 92.675],
+  ["M9", 322.850, 78.675],
+  ["M9", 322.850, 85.675],
+  ["M9", 322.850, 92.675],
+  ["M9", 316.850, 178.675],
+  ["M9", 316.850, 185.675],
+  ["M9", 316.850, 192.675],
+  ["M9", 322.850, 178.675],
+  ["M9", 322.850, 185.675],
+  ["M9", 322.850, 192.675],
+  ["M9", 364.850, 28.675],
+  ["M9", 364.850, 35.675],
+  ["M9", 364.850, 42.675],
+  ["M9", 370.850, 28.675],
+  ["M9", 370.850, 35.675],
+  ["M9", 370.850, 42.675],
+  ["M9", 376.850, 28.675],
+  ["M9", 376.850, 35.675],
+  ["M9", 376.850, 42.675],
+  ["M9", 364.850, 128.675],
+  ["M9", 364.850, 135.675],
+  ["M9", 364.850, 142.675],
+  ["M9", 370.850, 128.675],
+  ["M9", 370.850, 135.675],
+  ["M9", 370.850, 142.675],
+  ["M9", 376.850, 128.675],
+  ["M9", 376.850, 135.675],
+  ["M9", 376.850, 142.675],
+  ["M9", 364.850, 228.675],
+  ["M9", 364.850, 235.675],
+  ["M9", 364.850, 242.675],
+  ["M9", 370.850, 228.675],
+  ["M9", 370.850, 235.675],
+  ["M9", 370.850, 242.675],
+  ["M9", 376.850, 228.675],
+  ["M9", 376.850, 235.675],
+  ["M9", 376.850, 242.675],
+  ["M9", 418.850, 78.675],
+  ["M9", 418.850, 85.675],
+  ["M9", 418.850, 92.675],
+  ["M9", 424.850, 78.675],
+  ["M9", 424.850, 85.675],
+  ["M9", 424.850, 92.675],
+  ["M9", 418.850, 178.675],
+  ["M9", 418.850, 185.675],
+  ["M9", 418.850, 192.675],
+  ["M9", 424.850, 178.675],
+  ["M9", 424.850, 185.675],
+  ["M9", 424.850, 192.675],
+  ["M9", 466.850, 28.675],
+  ["M9", 466.850, 35.675],
+  ["M9", 466.850, 42.675],
+  ["M9", 472.850, 28.675],
+  ["M9", 472.850, 35.675],
+  ["M9", 472.850, 42.675],
+  ["M9", 466.850, 128.675],
+  ["M9", 466.850, 135.675],
+  ["M9", 466.850, 142.675],
+  ["M9", 472.850, 128.675],
+  ["M9", 472.850, 135.675],
+  ["M9", 472.850, 142.675],
+  ["M9", 466.850, 228.675],
+  ["M9", 466.850, 235.675],
+  ["M9", 466.850, 242.675],
+  ["M9", 472.850, 228.675],
+  ["M9", 472.850, 235.675],
+  ["M9", 472.850, 242.675],
+  ["M9", 514.850, 78.675],
+  ["M9", 514.850, 85.675],
+  ["M9", 514.850, 92.675],
+  ["M9", 520.850, 78.675],
+  ["M9", 520.850, 85.675],
+  ["M9", 520.850, 92.675],
+  ["M9", 526.850, 78.675],
+  ["M9", 526.850, 85.675],
+  ["M9", 526.850, 92.675],
+  ["M9", 514.850, 178.675],
+  ["M9", 514.850, 185.675],
+  ["M9", 514.850, 192.675],
+  ["M9", 520.850, 178.675],
+  ["M9", 520.850, 185.675],
+  ["M9", 520.850, 192.675],
+  ["M9", 526.850, 178.675],
+  ["M9", 526.850, 185.675],
+  ["M9", 526.850, 192.675],
 ]

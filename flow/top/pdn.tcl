@@ -13,10 +13,12 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Centre a VDD and VSS strap pair under every bump column (M9) and every
-# bump row (M8, with a second pair half way between rows). The bumps sit on
-# one array of the bump pitch, centred on the block, with the rails
-# alternating along both axes.
+# M8 and M9 are a dense mesh of 2 um straps, the widest that the rules
+# allow, VDD and VSS alternating every 3 um, with a pair centred on the
+# block like the bump array. The bumps alternate VDD and VSS along both axes
+# of one 50 um array, so a rail's nearest bump can be 50 um away along a
+# strap: a sparse mesh under the bump columns and rows alone dropped 9 to
+# 10% once the lanes' current came through it.
 proc pair_offset {centre start pitch strap} {
   set width [dict get $strap width]
   set spacing [dict get $strap spacing]
@@ -34,6 +36,7 @@ dict set m8_strap offset [pair_offset $centre_y [microns [$core yMin]] [dict get
 
 # Build the grid of the strips and channels: rails on M1 and M2, straps on
 # M7 that also cross every lane, and the M8 and M9 mesh under the bumps.
+# M8 and M9 carry no signals at the top.
 # M5 and M6 carry no straps here, so the lanes' M6 bands stay open for the
 # west-east buses.
 define_pdn_grid -name top -voltage_domains CORE -pins M9

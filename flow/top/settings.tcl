@@ -33,8 +33,8 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 2.0 pitch 25.0 offset 0.0}
-set m9_strap {width 1.6 spacing 2.0 pitch 50.0 offset 0.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 0.0}
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 0.0}
 set bump_pitch 50.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -52,7 +52,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set port_skew_limit 30
-set setup_margin 0
+set setup_margin 15
 set hold_margin 10
 
 # routing
