@@ -3,15 +3,15 @@ runoff_lane,bench_cycles,44638
 runoff_lane,bench_idle_end_ns,17250
 runoff_lane,bench_idle_start_ns,12250
 runoff_lane,bench_view_cycles,8243
-runoff_lane,cell_area_um2,4983.9
+runoff_lane,cell_area_um2,4975.21
 runoff_lane,core_area_um2,24086.7
 runoff_lane,die_area_um2,24776.1
 runoff_lane,excepted_endpoints,0
 runoff_lane,exceptions,4
-runoff_lane,hold_slack_ns,0.01254
+runoff_lane,hold_slack_ns,0.011967
 runoff_lane,period_ns,1
-runoff_lane,power_mw,53.9596
-runoff_lane,setup_slack_ns,0.030434
+runoff_lane,power_mw,54.0294
+runoff_lane,setup_slack_ns,0.036461
 runoff_lane,synth_cells,24523
 runoff_lane,timed_endpoints,26276
-runoff_lane,wire_length_um,209216
+runoff_lane,wire_length_um,210842
