@@ -69,15 +69,23 @@ $(CASES_STAMP): $(wildcard model/*.py) rtl/runoff_pkg.sv
 	@touch $@
 
 # Sign-off of the sources
-signoff-fn: $(CASES_STAMP)
+# The SRAM view that sign-off reads: the kit's pins and timing without its
+# power, since the SRAMs' power follows the specification's rule
+# (power.macro_mw in the sign-off configurations)
+SRAM_POWER_VIEW := $(BUILD)/sram/fakeram_256x64.lib
+$(SRAM_POWER_VIEW): scripts/sram_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	@mkdir -p $(dir $@)
+	scripts/sram_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $@
+
+signoff-fn: $(CASES_STAMP) $(SRAM_POWER_VIEW)
 	signoff run signoff/$(LANE).toml --only lock,design,bench,coverage --out $(BUILD)/signoff-fn/$(LANE)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out $(BUILD)/signoff-fn/$(TOP)
 bench: signoff-fn
 
 mutants: mutants-lane mutants-top
-mutants-lane: $(CASES_STAMP)
+mutants-lane: $(CASES_STAMP) $(SRAM_POWER_VIEW)
 	signoff run signoff/$(LANE).toml --only mutants --out $(BUILD)/signoff-mutants/$(LANE)
-mutants-top: $(CASES_STAMP)
+mutants-top: $(CASES_STAMP) $(SRAM_POWER_VIEW)
 	signoff run signoff/$(TOP).toml --only mutants --out $(BUILD)/signoff-mutants/$(TOP)
 
 # Synthesis
@@ -231,10 +239,10 @@ equiv-lane-place: $(LANE_RESULTS)/5_place.v
 
 # Early sign-off: constraints and taps on the placed lane, constraints on the
 # synthesized top
-early-lane: $(LANE_RESULTS)/5_place.odb
+early-lane: $(LANE_RESULTS)/5_place.odb $(SRAM_POWER_VIEW)
 	signoff run signoff/$(LANE).toml --early $(LANE_RESULTS)/5_place.def
 
-early-top: $(SYNTH_TOP)
+early-top: $(SYNTH_TOP) $(SRAM_POWER_VIEW)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_TOP)
 
 # Floorplan and scan targets of the placed lane
@@ -253,7 +261,7 @@ sim: $(CASES_STAMP)
 
 # The whole sign-off: both levels to GDS, the command at each level, then the
 # project's own checks on the final netlists
-signoff: lane top top-views check-floorplan check-floorplan-top flat-timing
+signoff: lane top top-views check-floorplan check-floorplan-top flat-timing $(SRAM_POWER_VIEW)
 	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 	scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v

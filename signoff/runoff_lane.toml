@@ -17,6 +17,10 @@ sdc = ["constraints/runoff_lane_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+# The kit's view without its power (scripts/sram_power_view.py): it charges
+# every clock edge, enabled or not, while power.macro_mw gives the
+# specification's rule
+lib = "build/sram/fakeram_256x64.lib"
 
 # The top keeps 0.55 ns of every cycle for its own registers and wires
 [[timing.port]]
