@@ -11,6 +11,7 @@ Run                      Top       Lane      Change before it
 first (commit 766d303)   22 of 30  23 of 30  none
 second (commit 74551ac)  26 of 30  23 of 30  cases and memory-test stimulus widened
 third (commit af6e84d)   n/r       24 of 30  a seventh sweep view
+fourth (commit 1e87aa7)  n/r       24 of 30  none kept (an SRAM model check, see below)
 =======================  ========  ========  ==============================================
 
 Both control draws pass (top 15 of 20, lane 19 of 20).
@@ -49,6 +50,15 @@ with that mutant's own run). The other six change no output:
 27    bit 6 of a partial product stuck at 0       equal by an ABC miter of tof_acc: the bit is
                                                   below the rounded part and carries nothing
 ====  ==========================================  =============================================
+
+A fourth attempt went at #9 and #15 through the SRAM model: a model that
+flags the read of a word never written. In the four-state simulator, #9's
+reads above column 142 carry an unknown address and are flagged (64 reads in
+the workload run, none without the mutant in any of the eleven runs); in the
+two-state simulation that sign-off runs, the same reads land on words that
+were written, so nothing is flagged, and #15 reads nothing at all. The model
+was left as it was. The lane's whole run on the rebuilt lane (commit 1e87aa7)
+drew the same 30 mutants and caught the same 24.
 
 The lane therefore stands at 24 of 30 against 26 needed, and stays
 pending. The design and the draw are left as they are.

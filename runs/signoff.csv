@@ -10,7 +10,7 @@ runoff_lane,excepted_endpoints,0
 runoff_lane,exceptions,4
 runoff_lane,hold_slack_ns,0.011967
 runoff_lane,period_ns,1
-runoff_lane,power_mw,54.0294
+runoff_lane,power_mw,20.9017
 runoff_lane,setup_slack_ns,0.036461
 runoff_lane,synth_cells,24523
 runoff_lane,timed_endpoints,26276
