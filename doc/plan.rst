@@ -396,13 +396,19 @@ sustained four-lane workload, which is 2.4% at the measured power. The budget
 is shared as 0.8% in each lane and 1.6% at the top, because the two levels'
 drops add. SRAM power for the analysis follows the specification's rule of
 3 mW for an SRAM accessed every cycle, scaled by its enable duty, and 0.05 mW
-when it is not accessed.
+when it is not accessed. The SRAM's own timing view charges every clock edge
+whether or not the SRAM is enabled, so the analysis reads that view without
+its power and adds the rule's figure to each SRAM.
 
 VDD and VSS bumps alternate along both axes of one 50 µm array over the block,
 as on a checkerboard, so each rail has a bump every 100 µm along a row or a
 column and its nearest bumps of the same rail stand 71 µm away on the
 diagonals, about 27 bumps per rail over the block. The IR analysis takes exactly those positions as its
-sources, and the top's M7 to M9 grid is sized for them.
+sources, and the top's M7 to M9 grid is sized for them: M8 and M9 carry no
+signals at the top and form a mesh of 2 µm straps (the widest the rules
+allow), VDD and VSS alternating every 3 µm, since with a bump of each rail
+only every 100 µm along a row, a rail's current may run 50 µm along a strap
+to its nearest bump.
 
 Timing budgets at the slow corner
 ---------------------------------

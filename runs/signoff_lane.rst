@@ -62,3 +62,50 @@ The verdict was SIGNOFF OPEN: 26 checks passed and only mutants stayed open
 setup +4,180 ps, IR drop 0.433%, 31,257 placed cells at 56.2%, clock skew
 19.8 ps and port skew 11.8 ps, 0 router and DRC violations, 99.7% of lines
 and 98.6% of branches covered, and every gate-level run passes.
+
+Fourth run (commit 1e87aa7, SRAMs clear of the M5 straps)
+---------------------------------------------------------
+
+The top's DRC found M4.S.2 (40 nm line-end spacing on M4) inside the lanes,
+in windows that the lane's own draw of 52 windows had missed: where an M5
+strap crossed an SRAM's pin edge, its via onto the SRAM's M4 supply pin
+stood 25 nm from the wire on the next signal pin (the right SRAM of the
+middle pair, 36 markers over the whole lane by a flat run of that one
+rule). The floorplan now keeps every SRAM pin edge 0.3 um clear of the M5
+straps (``flow/README.rst``), and the same flat run finds none. The run
+ended SIGNOFF OPEN with only mutants open (24 of 30); its power, 54.0 mW,
+still held the kit's SRAM view's clock-edge power.
+
+Fifth run (commit 6b1ad28, SRAM power by the specification's rule)
+------------------------------------------------------------------
+
+Sign-off now reads the SRAM view without its power (``sram_power_view.py``),
+so the SRAMs' power is the specification's rule alone (0.61 mW each at the
+workload's duty). SIGNOFF OPEN: 26 checks passed, only mutants open (24 of
+30, control 19 of 20). Recorded in ``runs/signoff.csv``:
+
+=======================================  ==================================
+Figure                                   Value
+=======================================  ==================================
+setup slack, func, SS                    +36.5 ps
+hold slack, func, FF                     +12.0 ps
+setup slack, shift, SS                   +4,169 ps
+clock latency, skew, port skew (SS)      255 ps, 16.2 ps, 8.7 ps
+clock slew at TT                         31.8 ps (60 ps allowed)
+placed cells, utilization                31,015, 56.1%
+router violations, DRC markers           0, 0 (258 rules, 52 of 260
+                                         windows; 19,583 markers in 12
+                                         stock rules not judged)
+LVS (metal traced to cell pins)          0 opens, 0 shorts of 33,725 nets
+power, workload, TT                      20.9 mW (8.3 mW of it SRAMs)
+IR drop, VDD and VSS                     0.492%, 0.472% (limit 0.8%)
+gate-level runs, synthesized and final   all 11 pass from three random
+                                         starts and from all ones
+coverage                                 99.7% of lines, 98.6% of branches
+mutants                                  24 of 30 (85% needed), control 19
+                                         of 20
+=======================================  ==================================
+
+The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
+cells' pins and extracted no device. The SRAM has no layout and a typical
+view only, so every figure that rests on it is an estimate.
