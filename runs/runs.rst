@@ -131,3 +131,47 @@ recorded. The record named in the last column says what the run decided.
      - 25,957
      - 542.7 x 271.4
      - signoff_top.rst
+   * - lane
+     - final
+     - 4da2619
+     - +23.5
+     - 0
+     - +12.3
+     - 0
+     - 0 (router)
+     - 31,015
+     - 192.8 x 128.5
+     - signoff_lane.rst
+   * - lane
+     - sign-off
+     - 6b1ad28
+     - +36.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 31,015
+     - 192.8 x 128.5
+     - signoff_lane.rst
+   * - top
+     - final
+     - 7083fe9
+     - +17.8
+     - 0
+     - +13.9
+     - 0
+     - 0 (router)
+     - 26,697
+     - 542.7 x 271.4
+     - signoff_top.rst
+   * - top
+     - sign-off
+     - 30032c4
+     - +33.8
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 26,697
+     - 542.7 x 271.4
+     - signoff_top.rst

@@ -1,4 +1,21 @@
 name,figure,value
+runoff,bench_cycles,44638
+runoff,bench_idle_end_ns,17250
+runoff,bench_idle_start_ns,12250
+runoff,bench_view_cycles,8243
+runoff,cell_area_um2,4297.5
+runoff,core_area_um2,145508
+runoff,die_area_um2,147262
+runoff,excepted_endpoints,28
+runoff,exceptions,8
+runoff,hold_slack_ns,0.013434
+runoff,max_delays_ns,1
+runoff,period_ns,1
+runoff,power_mw,98.0073
+runoff,setup_slack_ns,0.033825
+runoff,synth_cells,16689
+runoff,timed_endpoints,25732
+runoff,wire_length_um,299438
 runoff_lane,bench_cycles,44638
 runoff_lane,bench_idle_end_ns,17250
 runoff_lane,bench_idle_start_ns,12250

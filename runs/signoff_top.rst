@@ -60,3 +60,59 @@ strip, is the next step. The maps are ``pictures/ir_top_vdd.png`` and
 The run had not finished DRC (64 of 308 windows) or reached the mutants when
 this record was written, so DRC stays open with the classes of the first run,
 and the top's mutant figure is that of CI (26 or more of 30, PASS).
+
+Third and fourth runs (commits 87a8507 to 30032c4)
+--------------------------------------------------
+
+Between the second run and these, the lane's SRAMs moved clear of its M5
+straps (M4.S.2 inside the lanes), the top's V6 cuts took the 0.078 um pitch
+(V6.S.1-2-3) and the bumps alternate along both axes. An IR run with the
+power and IR checks alone then read 2.35% on VSS, and showed that the
+earlier top runs had found no lane report (``build/signoff/runoff_lane``),
+so they had taken the lanes at 0 mW. With the lanes at their own run's
+power, the sparse M8 and M9 pairs dropped 9 to 10%. The top's M8 and M9
+became a mesh of 2 um straps every 3 um, and sign-off was given an SRAM view
+without the kit's clock-edge power, so that the SRAMs' power is the
+specification's rule (``power.rst``). A third whole run was stopped when
+that was found; the fourth ran in full.
+
+Fourth run (commit 30032c4), whole::
+
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 308 of the die's 1540 windows
+          note: 328647 markers lie in 17 rules that stock blocks break too
+    PASS  ir           2 of 2 items passed
+    OPEN  levels       0 of 1 items passed
+          fail runoff_lane: build/signoff/runoff_lane/report.json says OPEN
+    SIGNOFF OPEN runoff (not signed off): 28 passed; open: levels
+
+=======================================  ==================================
+Figure                                   Value
+=======================================  ==================================
+setup slack, func, SS                    +33.8 ps (u_merge.current_lane to
+                                         u_merge.out_bin)
+hold slack, func, FF                     +13.4 ps
+setup slack, shift, SS                   +939 ps
+clock latency, skew, port skew (SS)      467 ps, 32.0 ps, 15.5 ps
+clock slew at TT                         26.1 ps (60 ps allowed)
+placed cells, utilization                26,697, 73.2%
+router violations, DRC markers           0, 0 (308 of 1,540 windows;
+                                         328,647 markers in 17 stock rules
+                                         not judged)
+LVS (metal traced to cell pins)          0 opens, 0 shorts
+power, workload, TT                      98.0 mW: lanes 4 x 20.9 mW, the
+                                         top's cells 11.1 mW, its SRAMs
+                                         3.1 mW
+IR drop, VDD and VSS                     1.444%, 1.509% (limit 1.6%), at the
+                                         lanes' supply nodes
+gate-level runs, synthesized and final   all 11 pass from three random
+                                         starts and from all ones
+coverage                                 99.5% of lines, 98.2% of branches
+mutants                                  26 of 30, control 15 of 20 (PASS)
+=======================================  ==================================
+
+The analysis feeds each lane's current into each of the lane's M6 supply
+pins at the one point nearest the lane's centre, so the worst drop stands at
+those points (``pictures/ir_top_vdd.png`` and ``pictures/ir_top_vss.png``
+show the top's own cells, which read under 0.5%). Levels stays open while
+the lane's own run is open on its mutants.
