@@ -10,70 +10,81 @@ randoms and scatter estimate, one ratio per cycle. It is built in ASAP7 for
 
 ![The block after routing](runs/pictures/runoff.png)
 
-*The routed top (542.7 x 271.4 µm, commit 3d62110): the four lanes in a 2 x 2
+*The routed top (542.7 x 271.4 µm, commit 7083fe9): the four lanes in a 2 x 2
 array with 12 µm channels, the west strip with the ingress, decoder,
 sequencer and memory test, and the east strip with the four prompt FIFO
 SRAMs, the merge and the ratio unit. A lane alone is in
-`runs/pictures/runoff_lane.png`.*
+`runs/pictures/runoff_lane.png` (commit 4da2619).*
 
-**The design is not signed off.** The open items are listed below and in
-`signoff/pending`.
+**The design is not signed off.** Both levels' last whole runs end SIGNOFF
+OPEN: the lane on its mutants alone, and the top on levels alone, which
+waits for the lane. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the sign-off runs recorded in `runs/` (`runs/runs.rst`
-names the commit of each). Figures that rest on the SRAM's typical view are
+names the commit of each): the lane's fifth whole run (commit 6b1ad28,
+`runs/signoff_lane.rst`) and the top's fourth (commit 30032c4,
+`runs/signoff_top.rst`). Figures that rest on the SRAM's typical view are
 estimates.
 
 | Target | Specification | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +30.4 ps | +16.1 ps | signoff_lane, signoff_top |
-| Hold at FF | 8 ps uncertainty | +12.5 ps | +13.2 ps | signoff_lane, signoff_top |
-| Flat timing of both levels | as above | n/a | +3.2 ps setup, +13.0 ps hold (func) | flow's flat timing, commit 3d62110 |
-| Scan shift | 100 MHz, full scan | +4,180 ps; 4 chains of 1,447 flushed | +939 ps; all 20 chains flushed | signoff_lane, signoff_top, scan |
-| Clock skew at port registers | within 30 ps of the mean | 11.8 ps | within 11.3 ps | signoff_lane, signoff_top |
+| Setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +36.5 ps | +33.8 ps | signoff_lane, signoff_top |
+| Hold at FF | 8 ps uncertainty | +12.0 ps | +13.4 ps | signoff_lane, signoff_top |
+| Flat timing of both levels | as above | n/a | see `runs/flat_timing.rst` | flat timing |
+| Scan shift | 100 MHz, full scan | +4,169 ps; 4 chains of 1,447 flushed | +939 ps; all 20 chains flushed | signoff_lane, signoff_top, scan |
+| Clock skew at port registers | within 30 ps of the mean | 8.7 ps | 15.5 ps | signoff_lane, signoff_top |
 | Throughput | at most 8,437 cycles a view | n/a | 8,243 (`view_cycles`) | bench |
-| Size | about 118,000 cells | 24,535 at synthesis | 16,871 at synthesis; 115,007 in all at `TOF_TAPS` = 3 | size |
+| Size | about 118,000 cells | 24,523 at synthesis | 16,689 at synthesis; 114,781 in all at `TOF_TAPS` = 3 | signoff_lane, signoff_top |
 | Block outline | 2:1 | n/a | 542.7 x 271.4 µm | place |
-| Lane outline | 1.5:1 at 53% | 192.8 x 128.5 µm, 53.9% placed, 56.2% final | n/a | place |
+| Lane outline | 1.5:1 at 53% | 192.8 x 128.5 µm, 56.1% final | n/a | signoff_lane |
 | Channels between lanes | at most 12 µm | n/a | 11.98 µm | place |
-| Layers | lane M1 to M6 with a third of M6 free; top M1 to M7, power on M8 and M9 | 670 of 2,008 M6 tracks free | M1 to M7, M8/M9 mesh | floorplan check |
-| SLVT cells | at most 25% | 4.9% | 8.6% | flow's final reports |
+| Layers | lane M1 to M6 with a third of M6 free; top M1 to M7, power on M8 and M9 | 670 of 2,008 M6 tracks free | M1 to M7, M8/M9 mesh | floorplan check, routing |
+| SLVT cells | at most 25% | 5.6% | 7.1% | shares script |
 | Gated flops | at least 95% | 99.7% | 98.2% | shares script |
-| Idle power | at most 15% of the workload | n/a | 3.9% (final netlists, parasitics) | power |
-| Two lanes | at most 60% of the workload | n/a | 54.2% (final netlists, parasitics) | power |
+| Idle power | at most 15% of the workload | n/a | see `runs/power.rst` | power |
+| Two lanes | at most 60% of the workload | n/a | see `runs/power.rst` | power |
 | SRAMs while idle or in a disabled lane | none enabled | none | none | power |
-| IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.43% | VDD 1.39%, **VSS 3.03%** | signoff_lane, signoff_top |
-| DRC | no class beyond a stock block's | 0 | **open** | signoff_lane, signoff_top |
-| LVS | clean | 0 opens, 0 shorts | clean | signoff_lane, signoff_top |
+| Power in the workload | SRAMs by the specification's rule | 20.9 mW | 98.0 mW, lanes included | signoff_lane, signoff_top |
+| IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.49%, 0.47% | 1.44%, 1.51% | signoff_lane, signoff_top |
+| DRC | no class beyond a stock block's | 0 | 0 | signoff_lane, signoff_top |
+| LVS | clean | 0 opens, 0 shorts | 0 opens, 0 shorts | signoff_lane, signoff_top |
 | Gate-level bench | all runs, random and all-ones starts | passes | passes | signoff_lane, signoff_top |
-| Mutants | 26 of 30, 14 of 20 in control | **24 of 30**, 19 of 20 | 26 of 30 or more, control passes | mutants, CI |
-| Coverage | 90% of lines and branches | 99.7%, 98.6% | passes | signoff_lane, signoff_top |
+| Mutants | 26 of 30, 14 of 20 in control | **24 of 30**, 19 of 20 | 26 of 30, 15 of 20 | mutants |
+| Coverage | 90% of lines and branches | 99.7%, 98.6% | 99.5%, 98.2% | signoff_lane, signoff_top |
 | Memory test of the final netlists | passes, fails on a fault | passes | passes (30,737 cycles) | ci_checks, mbist check |
 | Four-state reset | no control output unknown | passes | passes | reset check |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all | all | handoff |
 
 ## What is closed and what is open
 
 The RTL is frozen at commit 7e62599 (`runs/rtl_freeze.rst`). Both levels are
 routed with no router violation and meet setup and hold at every corner in
-both modes. The lane's last whole run ends SIGNOFF OPEN: every check passes but mutants. The top passes
-every check that its last run finished but IR drop on VSS, and its DRC and mutant
-checks had not finished in that run.
+both modes. The lane's last whole run passes 26 checks and is open on
+mutants alone; the top's passes 28 checks, DRC and IR among them, and is
+open on levels alone.
 
 Open, each with its figure in `signoff/pending`:
 
 - **Lane mutants**, 24 of 30 against 26. The six survivors change no output
-  (`runs/mutants.rst` gives the argument for each), and one is proved equal by
-  a miter of its unit. The design and the draw are left as they are.
-- **Top IR drop on VSS**, 3.03% against 1.6%, in the east strip. The bumps
-  alternate by column, so the strip that draws most of the top's own current
-  is farther from a VSS column than from a VDD one. VDD is at 1.39%.
-- **Top DRC**, classes that a stock block does not break, on the grid's vias
-  between M6 and M8 and on a few routes (`runs/signoff_top.rst`).
-- **Levels and record**, until the lane and the top have a whole run with
-  nothing failing.
+  (`runs/mutants.rst` gives the argument for each and the four attempts),
+  and one is proved equal by a miter of its unit. The design and the draw
+  are left as they are.
+- **Levels at the top**, since the lane's own run is open on those mutants.
 
 The design is therefore **not signed off**.
+
+Weaknesses that the runs show:
+
+- Sign-off feeds each lane's current into each of the lane's M6 supply pins
+  at one point, nearest the lane's centre, so the top's worst drop (1.51%
+  of 1.6%) stands at those points; the top's own cells read under 0.5%.
+- The SRAM has only a typical timing view and no layout: its timing, power
+  and the DRC around it are estimates.
+- The DRC deck runs on a draw of windows (52 of 260 in the lane, 308 of
+  1,540 at the top); the lane's M4 spacing fault near its SRAMs was found only
+  by the top's draw.
 
 ## Using the repository
 
