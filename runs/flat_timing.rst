@@ -1,0 +1,22 @@
+Flat timing
+===========
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) reads the final netlists
+of the top (commit 7083fe9) and the lane (commit 4da2619) with each level's
+extracted parasitics, one corner and mode a session, and times the whole
+block flat. Slack in ps:
+
+==========  =====  ===========  =======  ==========
+Mode        Corner Setup WNS    TNS      Hold WNS
+==========  =====  ===========  =======  ==========
+func        SS     +18.0        0        +33.1
+func        FF     +224.9       0        +12.3
+shift       SS     +937.9       0        +42.0
+shift       FF     +968.6       0        +15.8
+==========  =====  ===========  =======  ==========
+
+The worst setup path is the top's own, u_merge.current_lane to
+u_merge.out_bin, as in the flow's final report (+17.8 ps); sign-off, with the
+lanes as their timing views and its own extraction, gives that path +33.8 ps.
+The worst hold path lies inside a lane (u_lane0 u_rotbuf.capture[243] to
+capture[241] on the scan input), +12.3 ps against the lane's own +12.0 ps.

@@ -32,7 +32,7 @@ estimates.
 | --- | --- | --- | --- | --- |
 | Setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +36.5 ps | +33.8 ps | signoff_lane, signoff_top |
 | Hold at FF | 8 ps uncertainty | +12.0 ps | +13.4 ps | signoff_lane, signoff_top |
-| Flat timing of both levels | as above | n/a | see `runs/flat_timing.rst` | flat timing |
+| Flat timing of both levels | as above | n/a | +18.0 ps setup (SS), +12.3 ps hold (FF), func | flat_timing |
 | Scan shift | 100 MHz, full scan | +4,169 ps; 4 chains of 1,447 flushed | +939 ps; all 20 chains flushed | signoff_lane, signoff_top, scan |
 | Clock skew at port registers | within 30 ps of the mean | 8.7 ps | 15.5 ps | signoff_lane, signoff_top |
 | Throughput | at most 8,437 cycles a view | n/a | 8,243 (`view_cycles`) | bench |
@@ -43,8 +43,8 @@ estimates.
 | Layers | lane M1 to M6 with a third of M6 free; top M1 to M7, power on M8 and M9 | 670 of 2,008 M6 tracks free | M1 to M7, M8/M9 mesh | floorplan check, routing |
 | SLVT cells | at most 25% | 5.6% | 7.1% | shares script |
 | Gated flops | at least 95% | 99.7% | 98.2% | shares script |
-| Idle power | at most 15% of the workload | n/a | see `runs/power.rst` | power |
-| Two lanes | at most 60% of the workload | n/a | see `runs/power.rst` | power |
+| Idle power | at most 15% of the workload | n/a | 5.2% (3.9% of the cells' power) | power |
+| Two lanes | at most 60% of the workload | n/a | 51.6% (54.2% of the cells' power) | power |
 | SRAMs while idle or in a disabled lane | none enabled | none | none | power |
 | Power in the workload | SRAMs by the specification's rule | 20.9 mW | 98.0 mW, lanes included | signoff_lane, signoff_top |
 | IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.49%, 0.47% | 1.44%, 1.51% | signoff_lane, signoff_top |
