@@ -42,3 +42,12 @@ top with four lanes, 20 chains         x on 0 to 15     PASS
 
 The top's own chains hold 1,504 and 1,505 flops. The reset check on the
 final netlists passes with every scan output known after reset.
+
+Rebuilt levels (lane of commit 4da2619, top of commit 7083fe9)
+--------------------------------------------------------------
+
+The flush passed again on the final netlists of both levels: the lane's four
+chains of 1,447 flops in 1,499 shift cycles, and all 20 chains at the top in
+1,589. The four-state reset check (every control output and every scan
+output known after reset) and the memory test of the final netlists (done
+after 30,737 cycles, no fail) pass on the same netlists.
