@@ -143,6 +143,7 @@ Second review
      - The power grid assumed a bump of each rail every 50 µm in both axes,
        twice the specified bump count, which halves the analysed drop.
      - moderate
-     - VDD and VSS alternate on one 50 µm array, and the IR analysis uses
-       those positions as its sources.
-     - top-level IR analysis (not yet run)
+     - VDD and VSS alternate along both axes of one 50 µm array, the IR
+       analysis uses those positions as its sources, and M8 and M9 are a
+       dense mesh of 2 µm straps.
+     - top's IR analysis in its whole sign-off run (1.44% VDD, 1.51% VSS)
