@@ -109,3 +109,11 @@ mutants                                  24 of 30 (85% needed), control 19
 The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
 cells' pins and extracted no device. The SRAM has no layout and a typical
 view only, so every figure that rests on it is an estimate.
+
+Further draws of the DRC windows
+--------------------------------
+
+Since the top found the M4 spacing fault in windows that the lane's own draw
+had missed, the deck ran on the fifth run's lane three more times with other
+draws (``signoff run signoff/runoff_lane.toml --only drc --seed 1``, 2 and
+3), 52 windows each: every run passed, with no class beyond the stock ones.

@@ -116,3 +116,7 @@ pins at the one point nearest the lane's centre, so the worst drop stands at
 those points (``pictures/ir_top_vdd.png`` and ``pictures/ir_top_vss.png``
 show the top's own cells, which read under 0.5%). Levels stays open while
 the lane's own run is open on its mutants.
+
+A second draw of the top's DRC windows (``--only drc --seed 1``, 308 more of
+the 1,540 windows, on the same GDS) passed as well, with 333,381 markers in
+the 17 stock rules.
