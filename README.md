@@ -100,6 +100,8 @@ NumPy. Everything that names those tools stands in `tools/`.
 | `make synth` | synthesis of the lane and the top |
 | `make lane` | the lane through routing, GDS and its views for the top |
 | `make place-top` | the top through placement with the lane's views |
+| `make top` | the top through routing and GDS |
+| `make top-views` | the top's abstract and a Liberty view for each corner |
 | `make signoff` | every level to GDS and the whole sign-off run with the project's own checks |
 
 `.ci/run` installs what CI needs and runs `make ci`.
