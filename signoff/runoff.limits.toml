@@ -74,3 +74,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_view_cycles"
 max = 8437
+
+# outline at RTL freeze: 2:1 around the 2 x 2 lanes at their outline, with 12 um channels and the west and east strips (542.7 x 271.4 um built)
+[[goal]]
+figure = "die_area_um2"
+max = 149600

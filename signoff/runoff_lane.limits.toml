@@ -24,3 +24,8 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 1.5:1 at 53% utilization of the lane's cells, taps and SRAMs (192.8 x 128.5 um built at 53.9%)
+[[goal]]
+figure = "die_area_um2"
+max = 25200

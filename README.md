@@ -39,6 +39,7 @@ estimates.
 | Size | about 118,000 cells | 24,523 at synthesis | 16,689 at synthesis; 114,781 in all at `TOF_TAPS` = 3 | signoff_lane, signoff_top |
 | Block outline | 2:1 | n/a | 542.7 x 271.4 µm | place |
 | Lane outline | 1.5:1 at 53% | 192.8 x 128.5 µm, 56.1% final | n/a | signoff_lane |
+| Outline area (goal at RTL freeze) | lane at most 25,200 µm², top at most 149,600 µm² | 24,776 µm² | 147,262 µm² | place |
 | Channels between lanes | at most 12 µm | n/a | 11.98 µm | place |
 | Layers | lane M1 to M6 with a third of M6 free; top M1 to M7, power on M8 and M9 | 670 of 2,008 M6 tracks free | M1 to M7, M8/M9 mesh | floorplan check, routing |
 | SLVT cells | at most 25% | 5.6% | 7.1% | shares script |
