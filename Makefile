@@ -30,10 +30,20 @@ LIB_SLOW := $(call cell_libs,SS) $(LIB_DIR)/fakeram_256x64.lib
 
 include tools/tools.mk
 
+# Sources count by their content, not their dates: each has a stamp whose date
+# moves only when the content changes, and targets depend on the stamps.
+# Files under the build folder and outside the repository count by date.
+STAMPS := $(BUILD)/stamps
+sources = $(foreach file,$(1),$(if $(filter $(BUILD)/% /%,$(file)),$(file),$(STAMPS)/$(file).md5))
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+FORCE:
+
 .PHONY: all help cases bench signoff-fn mutants synth synth-lane synth-top counts \
   equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane floorplan-top \
-  place-top cts-top groute-top droute-top top clock-report pictures flat-timing early-lane early-top \
-  check-floorplan check-floorplan-top sim ci clean mutants-lane mutants-top signoff
+  place-top cts-top groute-top droute-top eco-lane eco-top top clock-report pictures flat-timing early-lane early-top \
+  check-floorplan check-floorplan-top sim ci clean handoff mutants-lane mutants-top signoff
 
 all: synth
 
@@ -51,7 +61,10 @@ help:
 	@echo "lane           lane layout to GDS, with its abstract and timing views"
 	@echo "place-top      top layout through global placement"
 	@echo "cts-top        top clock tree, against the lanes' views"
+	@echo "eco-lane       post-route repair of the routed lane, on its extracted wires"
+	@echo "eco-top        post-route repair of the routed top, on its extracted wires"
 	@echo "top            top layout to GDS, merged with the lane's"
+	@echo "handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "clock-report   insertion delay and port register skew of both levels"
 	@echo "pictures       layout pictures of both final databases"
 	@echo "flat-timing    setup and hold of the top with the lanes' netlists"
@@ -63,7 +76,7 @@ help:
 # Vectors
 CASES_STAMP := $(BUILD)/cases/done
 cases: $(CASES_STAMP)
-$(CASES_STAMP): $(wildcard model/*.py) rtl/runoff_pkg.sv
+$(CASES_STAMP): $(call sources,$(wildcard model/*.py) rtl/runoff_pkg.sv)
 	@mkdir -p $(dir $@)
 	python3 model/make_cases.py
 	@touch $@
@@ -73,7 +86,7 @@ $(CASES_STAMP): $(wildcard model/*.py) rtl/runoff_pkg.sv
 # power, since the SRAMs' power follows the specification's rule
 # (power.macro_mw in the sign-off configurations)
 SRAM_POWER_VIEW := $(BUILD)/sram/fakeram_256x64.lib
-$(SRAM_POWER_VIEW): scripts/sram_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+$(SRAM_POWER_VIEW): $(call sources,scripts/sram_power_view.py) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 	@mkdir -p $(dir $@)
 	scripts/sram_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $@
 
@@ -97,10 +110,10 @@ synth: synth-lane synth-top
 synth-lane: $(SYNTH_LANE)
 synth-top: $(SYNTH_TOP)
 
-$(SYNTH_LANE): $(LANE_RTL) constraints/$(LANE)_func.sdc tools/synth.tcl
+$(SYNTH_LANE): $(call sources,$(LANE_RTL) constraints/$(LANE)_func.sdc tools/synth.tcl)
 	$(call synthesize,$(LANE),$(dir $@),constraints/$(LANE)_func.sdc,,,$(LANE_RTL))
 
-$(SYNTH_TOP): $(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl $(wildcard $(LANE_SLOW_LIB))
+$(SYNTH_TOP): $(call sources,$(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl) $(wildcard $(LANE_SLOW_LIB))
 	$(call synthesize,$(TOP),$(dir $@),constraints/$(TOP)_func.sdc,$(LANE),$(wildcard $(LANE_SLOW_LIB)),$(TOP_RTL))
 
 counts: $(SYNTH_LANE) $(SYNTH_TOP)
@@ -125,7 +138,7 @@ TOP_LAYOUT_ENV := DESIGN=$(TOP) RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_RESULTS)/re
 
 # $(call stage,DESIGN,CHECKPOINT,SCRIPT,PREREQUISITES,LEVEL,ENVIRONMENT)
 define stage
-$(BUILD)/$(1)/$(2).odb: $(3) $(4) flow/$(5)/settings.tcl flow/common/setup.tcl
+$(BUILD)/$(1)/$(2).odb: $(call sources,$(3) $(4) flow/$(5)/settings.tcl flow/common/setup.tcl)
 	$$(call layout,$(3),$(1),$(BUILD)/$(1)/logs/$(2).log,$(6))
 endef
 
@@ -146,7 +159,8 @@ LANE_REPAIR_ENV := $(LANE_LAYOUT_ENV) CORNERS="slow fast"
 $(eval $(call stage,$(LANE),6_cts,flow/lane/cts.tcl,$(LANE_RESULTS)/5_place.odb,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),7_groute,flow/lane/groute.tcl,$(LANE_RESULTS)/6_cts.odb,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),8_droute,flow/lane/droute.tcl,$(LANE_RESULTS)/7_groute.odb,lane,$(LANE_REPAIR_ENV)))
-$(eval $(call stage,$(LANE),final,flow/lane/final.tcl,$(LANE_RESULTS)/8_droute.odb flow/common/gds_merge.py flow/common/report.tcl,lane,$(LANE_REPAIR_ENV)))
+$(eval $(call stage,$(LANE),9_eco,flow/common/eco.tcl,$(LANE_RESULTS)/8_droute.odb flow/common/report.tcl,lane,$(LANE_REPAIR_ENV)))
+$(eval $(call stage,$(LANE),final,flow/lane/final.tcl,$(LANE_RESULTS)/9_eco.odb flow/common/gds_merge.py flow/common/report.tcl,lane,$(LANE_REPAIR_ENV)))
 
 # Lane views for the top: from the placed lane while the top is planned, and
 # from the final lane (VIEW_STAGE=final) for hand-off. Each corner's timing
@@ -154,11 +168,11 @@ $(eval $(call stage,$(LANE),final,flow/lane/final.tcl,$(LANE_RESULTS)/8_droute.o
 # The top takes the final views as soon as the lane has a final database,
 # so that a top target never writes them again from the placement.
 VIEW_STAGE ?= $(if $(wildcard $(LANE_RESULTS)/final.odb),final,5_place)
-$(LANE_LEF): flow/lane/abstract.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb
-	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/abstract.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE))
+$(LANE_LEF): $(call sources,flow/lane/abstract.tcl) $(LANE_RESULTS)/$(VIEW_STAGE).odb
+	$(call layout,flow/lane/abstract.tcl,$(LANE),$(LANE_RESULTS)/logs/abstract.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE))
 
-$(LANE_RESULTS)/$(LANE)_%.lib: flow/common/timing_view.tcl $(LANE_RESULTS)/$(VIEW_STAGE).odb constraints/$(LANE)_func.sdc
-	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/timing_view_$*.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$*)
+$(LANE_RESULTS)/$(LANE)_%.lib: $(call sources,flow/common/timing_view.tcl constraints/$(LANE)_func.sdc) $(LANE_RESULTS)/$(VIEW_STAGE).odb
+	$(call layout,flow/common/timing_view.tcl,$(LANE),$(LANE_RESULTS)/logs/timing_view_$*.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$*)
 
 LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
 
@@ -168,17 +182,18 @@ TOP_REPAIR_ENV := $(TOP_LAYOUT_ENV) CORNERS="slow fast"
 $(eval $(call stage,$(TOP),6_cts,flow/top/cts.tcl,$(TOP_RESULTS)/5_place.odb flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),7_groute,flow/top/groute.tcl,$(TOP_RESULTS)/6_cts.odb,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),8_droute,flow/top/droute.tcl,$(TOP_RESULTS)/7_groute.odb,top,$(TOP_REPAIR_ENV)))
-$(eval $(call stage,$(TOP),final,flow/top/final.tcl,$(TOP_RESULTS)/8_droute.odb $(LANE_RESULTS)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),9_eco,flow/common/eco.tcl,$(TOP_RESULTS)/8_droute.odb flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),final,flow/top/final.tcl,$(TOP_RESULTS)/9_eco.odb $(LANE_RESULTS)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
 
 # Top hand-off views from the final database: the abstract, and one timing
 # view a corner, each written in a session of its own from the constraints
 # without their driving cells
 TOP_LEF := $(TOP_RESULTS)/$(TOP).lef
-$(TOP_LEF): flow/top/abstract.tcl $(TOP_RESULTS)/final.odb
-	$(call layout,$<,$(TOP),$(TOP_RESULTS)/logs/abstract.log,$(TOP_LAYOUT_ENV))
+$(TOP_LEF): $(call sources,flow/top/abstract.tcl) $(TOP_RESULTS)/final.odb
+	$(call layout,flow/top/abstract.tcl,$(TOP),$(TOP_RESULTS)/logs/abstract.log,$(TOP_LAYOUT_ENV))
 
-$(TOP_RESULTS)/$(TOP)_%.lib: flow/common/timing_view.tcl $(TOP_RESULTS)/final.odb constraints/$(TOP)_func.sdc $(LANE_VIEWS)
-	$(call layout,$<,$(TOP),$(TOP_RESULTS)/logs/timing_view_$*.log,$(TOP_LAYOUT_ENV) VIEW_STAGE=final CORNER=$*)
+$(TOP_RESULTS)/$(TOP)_%.lib: $(call sources,flow/common/timing_view.tcl constraints/$(TOP)_func.sdc) $(TOP_RESULTS)/final.odb $(LANE_VIEWS)
+	$(call layout,flow/common/timing_view.tcl,$(TOP),$(TOP_RESULTS)/logs/timing_view_$*.log,$(TOP_LAYOUT_ENV) VIEW_STAGE=final CORNER=$*)
 
 TOP_VIEWS := $(TOP_LEF) $(foreach corner,slow typical fast,$(TOP_RESULTS)/$(TOP)_$(corner).lib)
 top-views: $(TOP_VIEWS)
@@ -187,6 +202,7 @@ floorplan-lane: $(LANE_RESULTS)/1_floorplan.odb
 place-lane: $(LANE_RESULTS)/5_place.odb
 abstract-lane: $(LANE_LEF)
 lane-views: $(LANE_VIEWS)
+eco-lane: $(LANE_RESULTS)/9_eco.odb
 lane: $(LANE_RESULTS)/final.odb
 	$(MAKE) lane-views VIEW_STAGE=final
 floorplan-top: $(TOP_RESULTS)/1_floorplan.odb
@@ -194,14 +210,45 @@ place-top: $(TOP_RESULTS)/5_place.odb
 cts-top: $(TOP_RESULTS)/6_cts.odb
 groute-top: $(TOP_RESULTS)/7_groute.odb
 droute-top: $(TOP_RESULTS)/8_droute.odb
+eco-top: $(TOP_RESULTS)/9_eco.odb
 top: $(TOP_RESULTS)/final.odb
 
-# Clock report and picture of a checkpoint
-$(TOP_RESULTS)/reports/clock.rpt: flow/common/clock_report.tcl $(TOP_RESULTS)/final.odb
-	$(call layout,$<,$(TOP),$(TOP_RESULTS)/logs/clock_report.log,$(TOP_REPAIR_ENV) CLOCK_STAGE=final)
+# Hand-off views of both levels from their final databases: GDS, abstract,
+# Liberty for each corner, netlist, parasitics for each corner and the
+# constraints of each mode, written out as plain numbers. The kit's
+# extraction rules have one corner, so the three SPEF files are equal.
+HANDOFF := $(BUILD)/handoff
 
-$(LANE_RESULTS)/reports/clock.rpt: flow/common/clock_report.tcl $(LANE_RESULTS)/final.odb
-	$(call layout,$<,$(LANE),$(LANE_RESULTS)/logs/clock_report.log,$(LANE_REPAIR_ENV) CLOCK_STAGE=final)
+# $(call handoff_sdc,LEVEL,MODE,ENVIRONMENT)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call sources,flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc) $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(dir $$@)
+	$$(call layout,flow/common/handoff_sdc.tcl,$(1),$(BUILD)/$(1)/logs/handoff_$(2).log,$(3) MODE_SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@)
+endef
+$(foreach mode,func shift,$(eval $(call handoff_sdc,$(LANE),$(mode),$(LANE_LAYOUT_ENV))))
+$(foreach mode,func shift,$(eval $(call handoff_sdc,$(TOP),$(mode),$(TOP_LAYOUT_ENV))))
+
+HANDOFF_SDC := $(foreach level,$(LANE) $(TOP),$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
+handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC)
+	@for level in $(LANE) $(TOP); do \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/final.gds $$out/$$level.gds; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/final.v $$out/; \
+	  mv $$out/final.v $$out/$$level.v; \
+	  for corner in slow typical fast; do \
+	    cp $(BUILD)/$$level/$${level}_$$corner.lib $$out/; \
+	    cp $(BUILD)/$$level/final.spef $$out/$${level}_$$corner.spef; \
+	  done; \
+	  echo "hand-off views of $$level in $$out:"; ls $$out | sed 's/^/  /'; \
+	done
+
+# Clock report and picture of a checkpoint
+$(TOP_RESULTS)/reports/clock.rpt: $(call sources,flow/common/clock_report.tcl) $(TOP_RESULTS)/final.odb
+	$(call layout,flow/common/clock_report.tcl,$(TOP),$(TOP_RESULTS)/logs/clock_report.log,$(TOP_REPAIR_ENV) CLOCK_STAGE=final)
+
+$(LANE_RESULTS)/reports/clock.rpt: $(call sources,flow/common/clock_report.tcl) $(LANE_RESULTS)/final.odb
+	$(call layout,flow/common/clock_report.tcl,$(LANE),$(LANE_RESULTS)/logs/clock_report.log,$(LANE_REPAIR_ENV) CLOCK_STAGE=final)
 
 clock-report: $(LANE_RESULTS)/reports/clock.rpt $(TOP_RESULTS)/reports/clock.rpt
 
@@ -212,16 +259,16 @@ define picture
 	  flow/common/picture.tcl > $(3) 2>&1 || { tail -20 $(3); false; }
 endef
 
-$(LANE_RESULTS)/final.png: $(LANE_RESULTS)/final.def flow/common/picture.tcl
+$(LANE_RESULTS)/final.png: $(LANE_RESULTS)/final.def $(call sources,flow/common/picture.tcl)
 	$(call picture,$<,$@,$(LANE_RESULTS)/logs/picture.log,$(LANE_LAYOUT_ENV))
 
-$(TOP_RESULTS)/final.png: $(TOP_RESULTS)/final.def flow/common/picture.tcl
+$(TOP_RESULTS)/final.png: $(TOP_RESULTS)/final.def $(call sources,flow/common/picture.tcl)
 	$(call picture,$<,$@,$(TOP_RESULTS)/logs/picture.log,$(TOP_LAYOUT_ENV))
 
 pictures: $(LANE_RESULTS)/final.png $(TOP_RESULTS)/final.png
 
 # Flat timing of the top with the lanes' netlists, one corner and mode a session
-flat-timing: $(TOP_RESULTS)/final.odb $(LANE_RESULTS)/final.odb scripts/flat_timing.tcl
+flat-timing: $(TOP_RESULTS)/final.odb $(LANE_RESULTS)/final.odb $(call sources,scripts/flat_timing.tcl)
 	@mkdir -p $(BUILD)/flat_timing
 	@for corner in slow fast; do for mode in func shift; do \
 	  CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) sta -threads $(THREADS) -no_splash -exit \
@@ -231,7 +278,7 @@ flat-timing: $(TOP_RESULTS)/final.odb $(LANE_RESULTS)/final.odb scripts/flat_tim
 	done; done
 
 # Equivalence of the placed lane, scan stitched
-$(LANE_RESULTS)/5_place.v: $(LANE_RESULTS)/5_place.odb scripts/write_netlist.tcl
+$(LANE_RESULTS)/5_place.v: $(LANE_RESULTS)/5_place.odb $(call sources,scripts/write_netlist.tcl)
 	$(call layout_netlist,$<,$@,$(LANE_RESULTS)/logs/5_place_netlist.log)
 
 equiv-lane-place: $(LANE_RESULTS)/5_place.v
@@ -261,17 +308,29 @@ sim: $(CASES_STAMP)
 
 # The whole sign-off: both levels to GDS, the command at each level, then the
 # project's own checks on the final netlists
-signoff: lane top top-views check-floorplan check-floorplan-top flat-timing $(SRAM_POWER_VIEW)
-	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
-	scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v
-	scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_RESULTS)/final.v
-	LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh
-	LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh
-	scripts/shares.py $(LANE_RESULTS)/final.v
-	scripts/shares.py $(TOP_RESULTS)/final.v
-	scripts/power_ratios.sh
-	python3 model/wordlength.py
+SIGNOFF_JOBS ?= 12
+SIGNOFF_STEPS := \
+  "signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LANE)" \
+  "signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)" \
+  "scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v" \
+  "scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_RESULTS)/final.v" \
+  "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
+  "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
+  "scripts/shares.py $(LANE_RESULTS)/final.v" \
+  "scripts/shares.py $(TOP_RESULTS)/final.v" \
+  "scripts/power_ratios.sh" \
+  "python3 model/wordlength.py"
+
+# Run every step even when one fails, and fail at the end with the list
+signoff: lane top top-views handoff check-floorplan check-floorplan-top flat-timing clock-report pictures \
+  $(SRAM_POWER_VIEW)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  bash -o pipefail -c "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "signoff steps that failed:$$failed"; exit 1; fi; \
+	echo "signoff steps: all passed"
 
 # Continuous integration
 ci: signoff-fn mutants place-lane equiv-lane-place early-lane early-top check-floorplan

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
 
-load_checkpoint 8_droute
+load_checkpoint 9_eco
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -58,6 +58,10 @@ set hold_margin 10
 # routing
 set droute_iterations 64
 
+# post-route ECO: what counts as a miss on the extracted routes
+set eco_setup_margin 0
+set eco_hold_margin 0
+
 # fill and stream
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty {^fakeram_256x64$}
