@@ -323,7 +323,7 @@ SIGNOFF_STEPS := \
 
 # Run every step even when one fails, and fail at the end with the list
 signoff: lane top top-views handoff check-floorplan check-floorplan-top flat-timing clock-report pictures \
-  $(SRAM_POWER_VIEW)
+  $(CASES_STAMP) $(SRAM_POWER_VIEW)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

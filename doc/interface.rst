@@ -144,6 +144,13 @@ compare failed. Both hold until the next reset. Only an edge counts, so a
 ``img_tready`` and ``prm_tready`` stay 0 and ``rat_tvalid`` stays 0, because
 the test has overwritten every memory.
 
+On each SRAM, March C- makes ten accesses a word in six elements: ⇑(w0),
+⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0) and ⇑(r0). An element runs
+upwards (⇑, from address 0) or downwards (⇓, from address 255) and finishes
+each address before the next. A write puts its bit in all 64 bits of the word,
+and a read compares the word with the bit that the element expects. The SRAM
+sees no other access from the start of the test until the next reset.
+
 Lane ports
 ----------
 

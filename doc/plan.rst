@@ -201,7 +201,10 @@ y2 - s·x1, so each column lags the input by its own amount. The buffer keeps a
 ring of rows for every group of four columns (one 64-bit word). Input row R,
 counted across views as R = 128·v + r, goes to bank R mod 4, and group g's
 ring lies in SRAM g mod 3 of each bank at address
-base(g) + ((R >> 2) mod M(g)).
+base(g) + ((R >> 2) mod M(g)). Here v counts the views that the lane has
+taken since reset, so a view for which the lane is disabled does not count
+and R starts again at 0 after every reset. The words of each group are written
+in the order of their rows.
 
 Ring depths follow from the fixed latency below. The newest row a read needs
 is at most y2 + 51. The oldest is y2 - 0.7072·d, where d is the group's larger
@@ -227,6 +230,18 @@ of six at θ = 0.
 
 A read of a row outside the view returns zero without an SRAM access, so the
 previous view's rows are never used.
+
+The read range of each ray comes from the half chord table. Ray y2 has the
+half chord hw = half_chord(m) with \|2·y2 - 127\| = 2m + 1 and covers the
+chunks qa = (64 - hw) >> 3 to qb = (63 + hw) >> 3. Its steps read the column
+pairs (c, c + 1) for c = c0 + 8·qa, c0 + 8·qa + 2, and so on up to
+c0 + 8·qb + 8, where c0 is 8 + n3 rounded down to an even number, with n3 as
+in the second shear. A pair reads rows r and r + 1 of its group, and also row
+r + 2 when its two columns start in different rows. Here r is the lower of
+Y >> 16 and (Y - 2·s_int) >> 16, with Y = y2·2^16 - s_int·(2c - 143) as in
+the vertical shear. Pairs that reach outside columns 0 to 143 and rows outside
+0 to 127 are not read. The rotation buffer's SRAMs are read for nothing else,
+and a word that a bank register already holds may be used without a read.
 
 Read side
 ~~~~~~~~~

@@ -1,5 +1,7 @@
 // Runoff-OSEM top-level testbench
 
+`include "tb/runoff_tb_pkg.svh"
+
 module runoff_tb;
 
   import runoff_pkg::*;
@@ -100,6 +102,8 @@ module runoff_tb;
   int view_ratio_start [MAX_VIEWS];
   int view_ratio_end [MAX_VIEWS];
   logic [3:0] view_mask [MAX_VIEWS];
+  int view_t [MAX_VIEWS];
+  int view_s [MAX_VIEWS];
   longint view_end_cycle [MAX_VIEWS];
 
   // sources and sink
@@ -141,6 +145,8 @@ module runoff_tb;
   int errors = 0;
   bit finished = 1'b0;
   int seed = 1;
+  int sram_errors_seen = 0;
+  bit sram_models_counted = 1'b0;
 
   // end the run with its verdict
   task automatic finish_bench();
@@ -149,6 +155,11 @@ module runoff_tb;
     if (finished)
       return;
     finished = 1'b1;
+    if (runoff_tb_pkg::sram_errors > sram_errors_seen) begin
+      $display("ERROR cycle %0d: %0d SRAM check failures, the first: %s", cycle,
+               runoff_tb_pkg::sram_errors - sram_errors_seen, runoff_tb_pkg::sram_message);
+      errors += runoff_tb_pkg::sram_errors - sram_errors_seen;
+    end
     if (errors == 0 && test_name == "workload") begin
       widest = 0;
       for (int v = 1; v < view_total; v++) begin
@@ -230,6 +241,10 @@ module runoff_tb;
   task automatic parse_views(input bit first_view_only);
     logic [3:0] mask;
     logic [3:0] pending_mask;
+    int t_current;
+    int s_current;
+    int t_pending;
+    int s_pending;
     bit pending;
     bit packet_open;
     bit in_view;
@@ -242,6 +257,10 @@ module runoff_tb;
 
     mask = 4'b1111;
     pending_mask = 4'b0000;
+    t_current = 0;
+    s_current = 0;
+    t_pending = 0;
+    s_pending = 0;
     pending = 1'b0;
     packet_open = 1'b0;
     in_view = 1'b0;
@@ -265,6 +284,8 @@ module runoff_tb;
               && s_value <= S_LIMIT && s_value >= -S_LIMIT) begin
             pending = 1'b1;
             pending_mask = head[39:36];
+            t_pending = t_value;
+            s_pending = s_value;
           end
           packet_open = 1'b0;
         end
@@ -277,11 +298,16 @@ module runoff_tb;
             return;
           end
           in_view = 1'b1;
-          if (pending)
+          if (pending) begin
             mask = pending_mask;
+            t_current = t_pending;
+            s_current = s_pending;
+          end
           pending = 1'b0;
           view_first_beat[view_total] = b;
           view_mask[view_total] = mask;
+          view_t[view_total] = t_current;
+          view_s[view_total] = s_current;
         end
         if (word[129]) begin
           in_view = 1'b0;
@@ -329,6 +355,68 @@ module runoff_tb;
     end
   endtask
 
+  // mark the words that each view may read, and the case view of each lane's views
+  task automatic plan_sram_checks();
+    int distance;
+    int chord;
+    int first_chunk;
+    int last_chunk;
+    int start;
+    int y_first;
+    int y_second;
+    int row_first;
+    int row_second;
+    int row_low;
+    int row_high;
+    for (int v = 0; v < view_total; v++) begin
+      for (int group = 0; group < GROUPS; group++)
+        runoff_tb_pkg::read_range[v][group] = '0;
+      for (int ray = 0; ray < SIDE; ray++) begin
+        distance = ray >= 64 ? ray - 64 : 63 - ray;
+        chord = half_chord(distance);
+        first_chunk = (64 - chord) >> 3;
+        last_chunk = (63 + chord) >> 3;
+        start = (8 + ((view_t[v] * (2 * ray - 127)) >>> 16)) & ~1;
+        for (int column = start + 8 * first_chunk; column <= start + 8 * last_chunk + 8; column += 2) begin
+          if (column >= 0 && column <= COLUMNS - 2) begin
+            y_first = ray * 65536 - view_s[v] * (2 * column - 143);
+            y_second = y_first - 2 * view_s[v];
+            row_first = y_first >>> 16;
+            row_second = y_second >>> 16;
+            row_low = row_first < row_second ? row_first : row_second;
+            row_high = row_first == row_second ? row_low + 1 : row_low + 2;
+            for (int row = row_low; row <= row_high; row++)
+              if (row >= 0 && row < SIDE)
+                runoff_tb_pkg::read_range[v][column >> 2][row] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      runoff_tb_pkg::lane_views[lane] = 0;
+      for (int v = 0; v < view_total; v++) begin
+        if (view_mask[v][lane]) begin
+          runoff_tb_pkg::lane_view[lane][runoff_tb_pkg::lane_views[lane]] = v;
+          runoff_tb_pkg::lane_views[lane]++;
+        end
+      end
+    end
+  endtask
+
+  // arm the SRAM checks for the traffic after a reset
+  task automatic arm_sram_checks();
+    if (!sram_models_counted) begin
+      sram_models_counted = 1'b1;
+      $display("SRAM checks: %0d models, %0d of them in rotation buffers", runoff_tb_pkg::sram_models,
+               runoff_tb_pkg::ring_srams);
+      if (runoff_tb_pkg::sram_models != 0 && runoff_tb_pkg::ring_srams != 12 * LANES)
+        report_error($sformatf("the SRAM models found %0d of the %0d rotation buffer SRAMs by name",
+                               runoff_tb_pkg::ring_srams, 12 * LANES));
+    end
+    runoff_tb_pkg::clear_rows();
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_TRAFFIC;
+  endtask
+
   // read one case's vectors
   task automatic load_case(input string name, input bit first_view_only);
     string folder;
@@ -356,6 +444,7 @@ module runoff_tb;
     parse_views(first_view_only);
     if (finished)
       return;
+    plan_sram_checks();
     $display("case %s: %0d beats, %0d prompts, %0d ratios, %0d views", folder, image_total, prompt_total,
              ratio_total, view_total);
     for (int v = 0; v < view_total; v++) begin
@@ -483,6 +572,12 @@ module runoff_tb;
         end
       end
 
+      // report SRAM check failures
+      if (runoff_tb_pkg::sram_errors > sram_errors_seen) begin
+        sram_errors_seen = runoff_tb_pkg::sram_errors;
+        report_error($sformatf("SRAM check: %s", runoff_tb_pkg::sram_message));
+      end
+
       // watch for a stall and for a runaway run
       if (image_fire || prompt_fire || ratio_fire || quiet_allowed)
         quiet_cycles = 0;
@@ -600,9 +695,11 @@ module runoff_tb;
   // reset, then release with the sources already presenting
   task automatic reset_block(input int edges);
     rst_n = 1'b0;
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
     tick(edges);
     restart_sources();
     rst_n = 1'b1;
+    arm_sram_checks();
     release_cycle = cycle;
     $display("cycle %0d: rst_n released after %0d edges", cycle, edges);
   endtask
@@ -697,6 +794,7 @@ module runoff_tb;
     $display("cycle %0d: reset in traffic at beat %0d, prompt %0d, ratio %0d", cycle, image_index, prompt_index,
              ratio_index);
     rst_n = 1'b0;
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
     tick(MID_RESET_EDGES);
     $display("cycle %0d: %0d ratios of reset_pre matched before the reset", cycle, ratio_index);
     load_case("reset", 1'b0);
@@ -704,6 +802,7 @@ module runoff_tb;
     prompt_limit = prompt_total;
     restart_sources();
     rst_n = 1'b1;
+    arm_sram_checks();
     release_cycle = cycle;
     $display("cycle %0d: rst_n released, first beat and prompt presented at once", cycle);
     final_drain();
@@ -720,6 +819,7 @@ module runoff_tb;
     mbist_allowed = 1'b1;
     start_cycle = cycle;
     $display("cycle %0d: raising mbist_start for %0d cycles with the block idle", cycle, MBIST_REQUEST_EDGES);
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_MARCH;
     mbist_start = 1'b1;
     tick(20);
     ports_closed = 1'b1;
@@ -738,6 +838,11 @@ module runoff_tb;
     if (mbist_done_cycle - start_cycle < MBIST_CYCLES)
       report_error($sformatf("memory test ended after %0d cycles, short of %0d", mbist_done_cycle - start_cycle, MBIST_CYCLES));
     tick(200);
+    $display("cycle %0d: %0d of %0d SRAMs ran March C- whole", cycle, runoff_tb_pkg::march_finished,
+             runoff_tb_pkg::sram_models);
+    if (runoff_tb_pkg::march_finished != runoff_tb_pkg::sram_models)
+      report_error($sformatf("only %0d of %0d SRAMs ran March C- whole", runoff_tb_pkg::march_finished,
+                             runoff_tb_pkg::sram_models));
     ports_closed = 1'b0;
     mbist_allowed = 1'b0;
     mbist_seen_done = 1'b0;
