@@ -79,7 +79,7 @@ if {$violating == 0} {
   # Leave the routed database as it is
   puts "eco: nothing violates, no change"
   save_checkpoint 9_eco
-  set handle [open $reports/eco.rpt w]
+  set handle [open $reports/eco_changes.rpt w]
   puts $handle "eco_cells_added 0\neco_cells_resized 0\neco_cells_removed 0\neco_nets_rerouted 0"
   close $handle
   report_stage eco
@@ -174,7 +174,7 @@ save_checkpoint 9_eco
 # Print and keep what changed
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
   [llength $moved] moved, [llength $touched] nets rerouted, $violations router violations"
-set handle [open $reports/eco.rpt w]
+set handle [open $reports/eco_changes.rpt w]
 puts $handle "eco_cells_added [llength $added]"
 puts $handle "eco_cells_resized [llength $resized]"
 puts $handle "eco_cells_removed [llength $removed]"

@@ -42,7 +42,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set port_skew_limit 30
 set setup_margin 0
-set hold_margin 10
+set hold_margin 3
 
 # routing
 set droute_iterations 64
