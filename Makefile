@@ -309,9 +309,10 @@ sim: $(CASES_STAMP)
 # The whole sign-off: both levels to GDS, the command at each level, then the
 # project's own checks on the final netlists
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
-  "signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LANE)" \
-  "signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)" \
+  "signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)" \
+  "signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)" \
   "scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v" \
   "scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_RESULTS)/final.v" \
   "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
