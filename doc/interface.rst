@@ -4,7 +4,7 @@ Runoff-OSEM interface
 This is what you see at the ports of ``runoff`` and of its lane partition
 ``runoff_lane``. It is complete enough to verify the block from its ports,
 and it gives the outcome wherever two requests meet on one resource. The
-arithmetic behind each ratio is in the specification (doc/plan.rst).
+arithmetic behind each ratio is given in *Runoff-OSEM specification*.
 
 Top-level ports
 ---------------

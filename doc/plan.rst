@@ -11,7 +11,7 @@ hardened lanes ``runoff_lane`` (instances ``u_lane0`` to ``u_lane3``). Lane
 ``l`` serves slice ``l``.
 
 This document is the specification. The ports, packet fields and the outcome
-of every conflict are given in the interface description (doc/interface.rst).
+of every conflict are given in *Runoff-OSEM interface*.
 The reference model in ``model/`` is bit-exact to this text.
 
 Function
