@@ -43,7 +43,7 @@ FORCE:
 .PHONY: all help cases bench signoff-fn mutants synth synth-lane synth-top counts \
   equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane floorplan-top \
   place-top cts-top groute-top droute-top eco-lane eco-top top clock-report pictures flat-timing early-lane early-top \
-  check-floorplan check-floorplan-top sim ci clean handoff mutants-lane mutants-top signoff
+  check-floorplan check-floorplan-top sim ci clean handoff ir-maps mutants-lane mutants-top signoff
 
 all: synth
 
@@ -67,6 +67,7 @@ help:
 	@echo "handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "clock-report   insertion delay and port register skew of both levels"
 	@echo "pictures       layout pictures of both final databases"
+	@echo "ir-maps        IR drop maps of both rails and levels from the sign-off runs"
 	@echo "flat-timing    setup and hold of the top with the lanes' netlists"
 	@echo "early-lane     early sign-off of the placed lane"
 	@echo "early-top      early sign-off of the top netlist"
@@ -266,6 +267,15 @@ $(TOP_RESULTS)/final.png: $(TOP_RESULTS)/final.def $(call sources,flow/common/pi
 	$(call picture,$<,$@,$(TOP_RESULTS)/logs/picture.log,$(TOP_LAYOUT_ENV))
 
 pictures: $(LANE_RESULTS)/final.png $(TOP_RESULTS)/final.png
+
+# IR drop maps of both rails at both levels, from the pin voltages of the
+# last whole sign-off runs (TT, 0.70 V)
+ir-maps:
+	@mkdir -p $(BUILD)/pictures
+	@for rail in VDD:POWER VSS:GROUND; do name=$${rail%%:*}; kind=$${rail##*:}; lower=$$(echo $$name | tr A-Z a-z); \
+	  scripts/ir_map.py $(BUILD)/signoff/$(LANE)/ir/$$name.voltage.csv 0.70 $$kind $(BUILD)/pictures/ir_lane_$$lower.png 1.0 || exit 1; \
+	  scripts/ir_map.py $(BUILD)/signoff/$(TOP)/ir/$$name.voltage.csv 0.70 $$kind $(BUILD)/pictures/ir_top_$$lower.png 1.0 || exit 1; \
+	done
 
 # Flat timing of the top with the lanes' netlists, one corner and mode a session
 flat-timing: $(TOP_RESULTS)/final.odb $(LANE_RESULTS)/final.odb $(call sources,scripts/flat_timing.tcl)
