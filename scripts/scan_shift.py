@@ -247,7 +247,7 @@ def main():
     write_bench(bench, arguments.top, top, chains, pattern, cycles)
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join([cell_file, "sim/ICGx1_ASAP7_75t_R.sv", "sim/fakeram_256x64.sv"]
+        handle.write("\n".join([cell_file, "sim/ICGx1_ASAP7_75t_R.sv", "rtl/runoff_pkg.sv", "sim/fakeram_256x64.sv"]
                                + arguments.netlists + [bench]) + "\n")
     command = shell("simulator_command CHECK_SIM_NETLIST")
     sim_log = os.path.join(work, "sim.log")
