@@ -327,6 +327,7 @@ SIGNOFF_STEPS := \
   "scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_RESULTS)/final.v" \
   "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
   "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
+  "EXPECT_FAIL=1 SRAM_MODEL=sim/fakeram_256x64_stuck.sv LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
   "scripts/shares.py $(LANE_RESULTS)/final.v" \
   "scripts/shares.py $(TOP_RESULTS)/final.v" \
   "scripts/power_ratios.sh" \

@@ -7,7 +7,10 @@ check_name=mbist_gates
 check_verdict=MBIST_GATES
 source scripts/check_common.sh
 
+# With EXPECT_FAIL=1 the run must find the fault of a damaged SRAM model
+expect_fail=${EXPECT_FAIL:-0}
 work=${CHECK_DIR:-build/checks}/mbist_gates
+[ "$expect_fail" = 1 ] && work=${work}_fault
 mkdir -p "$work"
 list=$work/files.f
 design_files "$list"
@@ -25,6 +28,13 @@ echo "$check_name: simulating $(wc -l < "$list") files, log in $log"
 FILE_LIST=$list TOP=mbist_gates_tb timeout 3600 bash -c "$command" > "$log" 2>&1
 status=$?
 grep "^mbist_gates:" "$log"
+
+# Judge a run on a damaged model by the fail flag alone
+if [ "$expect_fail" = 1 ]; then
+  grep -q "^mbist_gates: done 1 fail 1" "$log" || fail "the memory test did not report the damaged SRAM"
+  echo "MBIST_GATES PASS (the damaged SRAM was reported)"
+  exit 0
+fi
 
 # Judge the run by its verdict line and its exit code
 grep -q "^MBIST_GATES FAIL" "$log" && fail "the memory test failed"
