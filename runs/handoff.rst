@@ -1,15 +1,19 @@
 Hand-off views
 ==============
 
-``make lane`` and ``make top top-views`` write the views of both levels from
-their final databases (commit 7083fe9 for the top, 4da2619 for the lane).
-Each Liberty view was written in a layout session that held its one corner
-alone, from a copy of the constraints without ``set_driving_cell``.
+``make handoff`` wrote the views of both levels from their final databases
+in the signed-off run at commit 6fd96f9 (``signoff_clean.rst``), into
+``build/handoff/runoff_lane/`` and ``build/handoff/runoff/``. None of them is
+committed. Each Liberty view was written in a layout session that held its
+one corner alone, from a copy of the constraints without
+``set_driving_cell``. Each SDC was written by a session that read the mode's
+constraints on the final database, so that the budgets counted from the
+mean register arrival stand as numbers.
 
 ====================  ===================================  ====================================
-View                  Lane (``build/runoff_lane/``)        Top (``build/runoff/``)
+View                  Lane                                 Top
 ====================  ===================================  ====================================
-GDS                   ``final.gds``                        ``final.gds``, lane and cells merged
+GDS                   ``runoff_lane.gds``                  ``runoff.gds``, lane and cells merged
 abstract              ``runoff_lane.lef``, 192.78 x        ``runoff.lef``, 542.7 x 271.35 um,
                       128.52 um, 124 pins, M6 bands open   251 pins
 Liberty, SS 0.63 V    ``runoff_lane_slow.lib``             ``runoff_slow.lib``
@@ -18,15 +22,19 @@ Liberty, TT 0.70 V    ``runoff_lane_typical.lib``          ``runoff_typical.lib`
 25 C
 Liberty, FF 0.77 V    ``runoff_lane_fast.lib``             ``runoff_fast.lib``
 0 C
-netlist               ``final.v``                          ``final.v`` (lanes as instances)
-parasitics            ``final.spef``                       ``final.spef``
-constraints           ``final.sdc``                        ``final.sdc``
+netlist               ``runoff_lane.v``                    ``runoff.v`` (lanes as instances)
+parasitics            ``runoff_lane_{slow,typical,fast}``  ``runoff_{slow,typical,fast}.spef``
+                      ``.spef``
+constraints           ``runoff_lane_func.sdc``,            ``runoff_func.sdc``,
+                      ``runoff_lane_shift.sdc``            ``runoff_shift.sdc``
 ====================  ===================================  ====================================
 
-The sessions reported the setup slack of the design they modelled (ps)::
+The kit's extraction rules have one corner, so the three SPEF files of a
+level are equal. The sessions reported the setup slack of the design they
+modelled (ps)::
 
-    runoff_lane  slow 23.5   typical 235.8   fast 280.9
-    runoff       slow 17.8   typical 174.1   fast 237.4
+    runoff_lane  slow 22.4   typical 235.2   fast 282.5
+    runoff       slow 23.2   typical 162.3   fast 225.7
 
 The top reads the lanes' three views in its own sign-off run, and its own
 views model the whole block, lanes included, for a level above.

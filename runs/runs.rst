@@ -175,3 +175,47 @@ recorded. The record named in the last column says what the run decided.
      - 26,697
      - 542.7 x 271.4
      - signoff_top.rst
+   * - lane
+     - final
+     - 6fd96f9
+     - +22.4
+     - 0
+     - +8.9
+     - 0
+     - 0 (router)
+     - 29,434
+     - 192.8 x 128.5
+     - signoff_clean.rst
+   * - lane
+     - sign-off
+     - 6fd96f9
+     - +37.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 29,434
+     - 192.8 x 128.5
+     - signoff_clean.rst
+   * - top
+     - ECO
+     - 6fd96f9
+     - +19.1
+     - 0
+     - +9.1
+     - 0
+     - 0 (router)
+     - 24,569
+     - 542.7 x 271.4
+     - eco.rst
+   * - top
+     - sign-off
+     - 6fd96f9
+     - +22.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 24,569
+     - 542.7 x 271.4
+     - signoff_clean.rst

@@ -51,3 +51,19 @@ chains of 1,447 flops in 1,499 shift cycles, and all 20 chains at the top in
 1,589. The four-state reset check (every control output and every scan
 output known after reset) and the memory test of the final netlists (done
 after 30,737 cycles, no fail) pass on the same netlists.
+
+Signed-off run (commit 6fd96f9)
+-------------------------------
+
+In the signed-off run (``signoff_clean.rst``) the flush passed on both
+levels' final netlists at a hold repair margin of 3 ps: the lane's four
+chains of 1,447 flops, and all 20 chains at the top, the top's own of 1,504
+and 1,505 flops. The reset check passed with every control and scan output
+known after 200 edges. The memory test of the final netlists finished after
+30,737 cycles with no fail, and with bit 37 of lane 2's SRAM 5 stuck at 1 in
+the model (``sim/fakeram_256x64_stuck.sv``) it reported the fail::
+
+    mbist_gates: done 1 fail 0 after 30737 cycles
+    MBIST_GATES PASS
+    mbist_gates: done 1 fail 1 after 30737 cycles
+    MBIST_GATES PASS (the damaged SRAM was reported)

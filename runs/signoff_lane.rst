@@ -117,3 +117,9 @@ Since the top found the M4 spacing fault in windows that the lane's own draw
 had missed, the deck ran on the fifth run's lane three more times with other
 draws (``signoff run signoff/runoff_lane.toml --only drc --seed 1``, 2 and
 3), 52 windows each: every run passed, with no class beyond the stock ones.
+
+Signed-off run
+--------------
+
+The run that signed off release 1.0, at commit 6fd96f9 from a clean
+checkout, is recorded in ``signoff_clean.rst``.

@@ -120,3 +120,9 @@ the lane's own run is open on its mutants.
 A second draw of the top's DRC windows (``--only drc --seed 1``, 308 more of
 the 1,540 windows, on the same GDS) passed as well, with 333,381 markers in
 the 17 stock rules.
+
+Signed-off run
+--------------
+
+The run that signed off release 1.0, at commit 6fd96f9 from a clean
+checkout, is recorded in ``signoff_clean.rst``.

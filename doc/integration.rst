@@ -1,0 +1,369 @@
+Runoff-OSEM integration notes
+=============================
+
+``runoff`` is the time-of-flight forward projector and measurement-ratio
+stage of the PET reconstruction accelerator, built in ASAP7 for 1.0 GHz. You
+place it as one hard block of 542.7 x 271.35 µm with a single clock, three
+AXI4-Stream ports, scan and a memory test. It contains four hardened lanes
+(``runoff_lane``) and 52 SRAMs, and you never see the lanes at its
+boundary. The accelerator carries eight copies.
+
+Every figure below comes from the signed-off run of release 1.0: one
+``make signoff`` from a clean checkout of commit 6fd96f9, which built both
+levels, ran the sign-off command at each and ran the project's own checks
+(``runs/signoff_clean.rst``).
+
+Outline and pins
+----------------
+
+=======================  =====================================  ===================
+Item                     Value                                  Run
+=======================  =====================================  ===================
+block outline            542.7 x 271.35 µm (2:1)                signoff_clean, 6fd96f9
+block area               147,262 µm²                            signoff_clean, 6fd96f9
+lane outline             192.78 x 128.52 µm, 55.6% utilized     signoff_clean, 6fd96f9
+lanes                    2 x 2 array, lanes 0 and 1 west, even  signoff_clean, 6fd96f9
+                         lanes north (R0), odd south (MX)
+channels between lanes   11.98 µm                               signoff_clean, 6fd96f9
+west strip               40.1 µm: ingress, decoder, sequencer,  signoff_clean, 6fd96f9
+                         reset and memory test
+east strip               102.9 µm: prompt FIFO SRAMs, merge,    signoff_clean, 6fd96f9
+                         ratio unit
+=======================  =====================================  ===================
+
+Pins are on the block edge, on M4 for the west and east edges and on M5 for
+the south edge. Positions are the pin centres in µm from the south-west
+corner, as in the block's LEF (``runs/handoff.rst``, commit 6fd96f9).
+
+================================  =====  =====  =====  ==================
+Pins                              Count  Edge   Layer  Position (µm)
+================================  =====  =====  =====  ==================
+``img_*``                         132    west   M4     y = 127.5 to 147.0
+``prm_*``                         35     west   M4     y = 140.7 to 150.9
+``clk``                           1      west   M4     y = 135.7
+``rst_n``                         1      west   M4     y = 137.1
+``rat_*``                         35     east   M4     y = 113.9 to 130.1
+test and memory test pins         13     south  M5     x = 2.1 to 40.1
+``scan_*[7:0]`` (lanes 0, 1)      16     south  M5     x = 131.3 to 134.0
+``scan_*[15:8]`` (lanes 2, 3)     16     south  M5     x = 336.1 to 338.8
+``VDD``, ``VSS``                  181    top    M9     the whole block
+================================  =====  =====  =====  ==================
+
+The test and memory test pins are ``test_mode``, ``scan_en``, ``mbist_*``
+and bits 19 to 16 of ``scan_in`` and ``scan_out``, below the west strip.
+``prm_tlast`` is not read and stands apart, at y = 0.8 µm. The supply pins
+are the M9 straps of the power mesh, 90 of VDD and 91 of VSS.
+
+The block routes its signals on M2 to M7. M8 and M9 carry its power mesh and
+no signals, and the mesh covers the whole block, so nothing is left free on
+either layer. The LEF blocks every layer from M1 to M9 over the whole
+outline. Your routes must therefore go around the block, and the only
+connections you make above it are the bumps onto its M9 straps. Inside, each
+lane keeps two horizontal M6 bands (a third of its M6 tracks) open for the
+top's west-east buses, and rows are cut 2 µm around every lane and SRAM.
+None of this reaches your level.
+
+Clock
+-----
+
+``clk`` enters on the west edge at mid-height. The tree runs east through
+the central channel to the four lanes' clock pins and to the registers of
+both strips. The block's Liberty views carry its insertion delay as clock
+tree path arcs, so that your tree builder can balance the block's registers
+with your own.
+
+=====================================  ========  ========  =====================
+Figure                                 SS        FF        Run
+=====================================  ========  ========  =====================
+mean insertion delay at the registers  465.0 ps  280.0 ps  clock report, 6fd96f9
+register arrivals                      448.4 to  268.6 to  clock report, 6fd96f9
+                                       483.2 ps  292.3 ps
+worst port register from the mean      17.1 ps   8.5 ps    clock report, 6fd96f9
+clock latency (sign-off)               490 ps    n/a       signoff_clean, 6fd96f9
+clock skew (sign-off)                  33.1 ps   n/a       signoff_clean, 6fd96f9
+port register skew (sign-off)          16.3 ps   7.2 ps       signoff_clean, 6fd96f9
+=====================================  ========  ========  =====================
+
+The clock report was written by ``make clock-report`` from the final
+databases and is not kept in ``runs/``. Sign-off counts only the top's own
+registers in its latency and skew.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port budget is the part of the cycle that the chip takes outside the
+block. It counts from the mean clock arrival at the block's registers,
+midway between early and late arrival. The constraints write it as an input
+or output delay taken from the clock of the register that arrives nearest
+that mean, with a maximum equal to the budget and a minimum of 0. Every
+input is captured in a register beside its pin, every output is driven from
+one, and sign-off holds those port registers within 30 ps of the mean.
+
+============================================================  ========  ========  =========
+Pins                                                          func      shift     Direction
+============================================================  ========  ========  =========
+``img_tdata``, ``img_tvalid``, ``img_tuser``, ``img_tlast``   450 ps    3,000 ps  in
+``img_tready``                                                450 ps    3,000 ps  out
+``prm_tdata``, ``prm_tvalid``, ``prm_tlast``                  400 ps    3,000 ps  in
+``prm_tready``                                                400 ps    3,000 ps  out
+``rat_tdata``, ``rat_tvalid``, ``rat_tlast``                  500 ps    3,000 ps  out
+``rat_tready``                                                500 ps    3,000 ps  in
+``test_mode``, ``scan_en``, ``scan_in``                       500 ps    3,000 ps  in
+``scan_out``, ``mbist_done``, ``mbist_fail``                  500 ps    3,000 ps  out
+``rst_n``, ``mbist_start``                                    1,000 ps  1,000 ps  in
+============================================================  ========  ========  =========
+
+An image beat launched by a register of yours must therefore reach the pin
+within 450 ps of the block's mean clock arrival at SS, and the block's
+``rat_*`` outputs leave you 500 ps. Inputs are timed as if driven by a
+``BUFx2_ASAP7_75t_R`` and outputs with a 10 fF load, so a load above 10 fF
+needs a buffer of yours. With a minimum of 0, your side must meet its own
+hold on these paths. The setup uncertainty is 30 ps and the hold uncertainty
+8 ps, with 5% OCV. ``rst_n`` and ``mbist_start`` are asynchronous. Their
+paths from the pin are bounded at 1,000 ps without clock latency and have no
+hold or removal check, so you may drive them from any clock.
+
+In the shift mode ``clk`` runs at 100 MHz and both ``test_mode`` and
+``scan_en`` are 1. The block keeps 7 ns of every shift cycle and leaves you
+3 ns at every pin.
+
+The block meets these budgets with +22.2 ps of setup slack at SS and +8.6 ps
+of hold slack at FF in the functional mode, and +942 ps of setup slack in
+shift. Timed flat with the lanes' netlists, the functional mode gives
++11.5 ps and +8.9 ps, and shift +941.3 ps and +12.1 ps.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and may fall at any time. It clears the reset
+synchronizer at once, and the block is released two synchronizer stages and
+four more cycles after ``rst_n`` is seen high, six edges in all. The clock
+must run through those edges. The six flops of the synchronizer are the
+only ones with an asynchronous reset. The rest of the block resets
+synchronously, and the lanes take their reset from a top register one edge
+later.
+
+1. When ``rst_n`` falls, every clock gate opens and every view, packet,
+   prompt and ratio in flight is discarded. The handshake outputs are
+   registered, so a transfer can still complete at the first edge after the
+   fall. From the second edge on, ``img_tready``, ``prm_tready`` and
+   ``rat_tvalid`` are 0.
+2. The settings return to their reset values (t = s = 0, every weight 0,
+   k = 0, all four lanes enabled) and ``mbist_done`` and ``mbist_fail`` are
+   cleared.
+3. ``img_tready`` and ``prm_tready`` rise at the seventh edge after
+   ``rst_n`` is seen high. A beat that is already waiting with ``tvalid`` at
+   1 is taken at the first edge at which ``tready`` is 1, so you may present
+   the first beat and prompt during reset.
+
+A view sent before any configuration packet runs with zero weights. Send a
+packet first. The block has one clock domain, so no part of it is reset
+alone. A ``mbist_start`` held high through reset does not start the memory
+test. The testbench holds ``rst_n`` low for 16 edges, and for 10 in
+mid-traffic. The reset ports, outcomes and the first transfer are specified
+in Runoff-OSEM interface, Reset.
+
+Streams and configuration
+-------------------------
+
+An image beat carries two neighbouring pixels of each of the four slices,
+and a view is 8,192 beats with ``img_tlast`` on the last. Views are framed by
+count, and ``prm_tlast`` is not read. A configuration packet is
+1 + ``TOF_TAPS`` beats (four) with ``img_tuser`` at 1. Its first beat holds
+t, s, the additive scale k and the lane enable mask, and the others hold the
+TOF weights. A packet applies from the next view that starts after it, and a
+malformed packet is dropped whole. Prompts and ratios follow the order ray,
+bin, enabled lane, 2,048 per enabled lane and view, and ``rat_tlast`` marks
+a view's last ratio. The block holds up to 2,048 prompt entries, so your
+prompt source may run a full four-lane view ahead. The two input sources
+must not wait on each other.
+
+The fields and their limits are in Runoff-OSEM interface, Configuration
+packets. Beat layout and ordering are in its sections Image stream and Prompt
+and ratio streams, and the outcome of every conflict in Where requests meet.
+
+A view takes 8,243 cycles in the testbench's ``workload`` run, against the
+specification's 8,437.
+
+Power
+-----
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The IR analysis assumes the bumps below, and your bump plan must match
+them.
+
+============================  =================================================
+Item                          Value
+============================  =================================================
+array                         one 50 µm array, 11 columns by 5 rows, centred
+                              on the block (x = 21.35 to 521.35 µm,
+                              y = 35.675 to 235.675 µm)
+rails                         VDD and VSS alternating along both axes, as on a
+                              checkerboard, VDD at the south-west bump
+count                         28 VDD and 27 VSS
+pads                          16 µm square, each landing on the M9 straps of
+                              its own rail under it
+============================  =================================================
+
+The block's grid ends in a mesh on M8 (horizontal) and M9 (vertical): straps
+of 2 µm, VDD and VSS alternating every 3 µm, with a pair centred on the block.
+M7 straps of 0.544 µm every 10.8 µm take the current down to the top's rails
+and onto the lanes' M6 supply pins. A rail has a bump only every 100 µm along
+a row, so its current may run 50 µm along a strap.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% per rail at 1.25 times the
+power of the four-lane workload, which is 2.4% at the measured power. Because
+the two levels' drops add, the 2.4% is shared as 0.8% in each lane and 1.6%
+at the top. Both levels are analysed at the workload's power. The top's drop
+counts from the bumps and the lane's from its M6 supply pins.
+
+============  ======  ========  ========  =====================
+Level         Share   VDD       VSS       Run
+============  ======  ========  ========  =====================
+lane          0.8%    0.497%    0.492%    signoff_clean, 6fd96f9
+top           1.6%    1.437%    1.503%    signoff_clean, 6fd96f9
+sum           2.4%    1.934%    1.995%    both levels
+============  ======  ========  ========  =====================
+
+What remains of the 2.4% is 0.47 points on VDD and 0.41 on VSS, or 2.42%
+and 2.49% against 3% at 1.25 times the power. Nothing of the limit is kept
+for the package or for your own grid above the bumps.
+
+At the top, each lane counts with its own run's power (20.8 mW). Sign-off
+injects that current at the point of the lane's M6 supply pins nearest the
+lane's centre, not over the lane's straps, and the top's worst drop stands
+at those points. The top's own cells read under 0.5%. The maps are in
+``runs/pictures/ir_top_vdd.png`` and ``ir_top_vss.png``.
+
+Workloads
+~~~~~~~~~
+
+Power is taken from gate-level activity of the final netlists with their
+extracted parasitics, at the typical corner (``runs/power.rst``). The SRAMs follow the specification's rule: 3 mW for an
+SRAM accessed every cycle, scaled by its enable duty, and 0.05 mW otherwise.
+
+==========  ==========  ==========  ==========  =============  =====
+Run         Cells (mW)  SRAMs (mW)  Total (mW)  Ratio          Limit
+==========  ==========  ==========  ==========  =============  =====
+workload    67.5        32.2        99.7        1              n/a
+partial     36.6        14.9        51.5        0.516          0.60
+idle        2.64        2.60        5.24        0.053          0.15
+mbist       15.2        17.3        32.5        n/a            n/a
+==========  ==========  ==========  ==========  =============  =====
+
+The partial run enables lanes 0 and 1. No SRAM is enabled while the block is
+idle or in a disabled lane. Over its whole workload run, sign-off gives
+97.3 mW, which is the power of the IR analysis.
+
+Test
+----
+
+Scan is full scan with mux-D flops, in 20 chains at the block's ports. Lane
+``l`` holds chains ``4l`` to ``4l + 3`` and the top's own logic holds chains
+16 to 19. The six flops of the reset synchronizer, which reset
+asynchronously, are on no chain. Chains may invert, because the scan flop has
+only an inverting output.
+
+==================================  ==========  =========
+Chains (``scan_in``, ``scan_out``)  Flops each  Inverting
+==================================  ==========  =========
+0 to 15 (lanes)                     1,447       yes
+16 and 18 (top)                     1,504       no
+17 and 19 (top)                     1,505       yes
+==================================  ==========  =========
+
+The lengths and polarities come from the scan flush of the final netlists
+of the signed-off run, which shifted a pattern
+through all 20 chains in 1,589 cycles at 100 MHz. To shift, hold
+``test_mode`` and ``scan_en`` at 1 and run ``clk`` at 100 MHz. A load of the
+longest chain takes 1,505 cycles (15.05 µs). Either pin at 1 opens every
+clock gate, and in functional use both must be 0. Only the functional mode
+(both 0) and shift (both 1) are timed, so a capture cycle with ``test_mode``
+at 1 and ``scan_en`` at 0 has no timing mode of its own.
+
+The memory test runs March C- on all 52 SRAMs in 12 steps of 2,560 cycles.
+Step n tests SRAM n of every lane and, for n < 4, prompt FIFO SRAM n. It
+draws 32.5 mW (``runs/power.rst``), a third of the workload.
+
+=================  =====================================================
+Pin                Behaviour
+=================  =====================================================
+``mbist_start``    asynchronous, taken through a two-stage synchronizer. A
+                   rising edge starts the test if the block is idle, and
+                   is otherwise ignored and not remembered.
+``mbist_done``     rises at most 40 cycles after the test's 30,720 cycles,
+                   counted from the rising edge of ``mbist_start``, and
+                   holds until reset
+``mbist_fail``     1 with ``mbist_done`` if any compare failed, held until
+                   reset
+=================  =====================================================
+
+The test overwrites every memory, so the stream ports stay closed from its
+start until the next reset. On the final netlists it finished after 30,737
+cycles with no fail, and with one bit of a lane SRAM's model stuck at 1 it
+reported the fail. The full
+rules are in Runoff-OSEM interface, Memory test.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/LEVEL/``, where LEVEL is ``runoff`` or ``runoff_lane``.
+You need only those of ``runoff``. The lane's are for a flat analysis of
+your own, since the top's netlist holds the lanes as instances.
+
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``LEVEL.gds``                     the layout, the top merged with the lane's
+``LEVEL.lef``                     the abstract: outline, pins, each used layer
+                                  blocked over the outline (the lane's with its
+                                  M6 bands open)
+``LEVEL_CORNER.lib``              timing views at SS 0.63 V 100 C (``slow``),
+                                  TT 0.70 V 25 C (``typical``) and
+                                  FF 0.77 V 0 C (``fast``)
+``LEVEL.v``                       the final netlist
+``LEVEL_CORNER.spef``             the extracted parasitics, one file a corner
+``LEVEL_MODE.sdc``                the constraints of ``func`` and ``shift``
+================================  ==============================================
+
+Each Liberty view is written with one corner loaded, from constraints
+without the driving cell, and the top's views model the whole block, lanes
+included. The SDC files are read on the extracted database and written out
+again, so that the budgets counted from the mean register arrival become
+plain numbers. The kit's extraction rules have a single corner, so the three
+SPEF files are the same.
+
+In the signed-off run the sessions that wrote the top's views reported a
+setup slack of 23.2 ps (SS), 162.3 ps (TT) and 225.7 ps (FF), and the
+lane's 22.4 ps, 235.2 ps and 282.5 ps (``runs/handoff.rst``).
+
+What is estimated
+-----------------
+
+- The SRAM (``fakeram_256x64``) has only a typical timing view. Timing derates
+  it by 10% at every corner, so every slack and every Liberty view that
+  passes through an SRAM is an estimate.
+- The SRAM has no layout. Its cell is empty in the GDS, and you must merge
+  a real layout for it. DRC around the 52 SRAMs is not known.
+- SRAM power follows the specification's rule, not a model of the macro.
+  The kit's view, which charges every clock edge, would give 138.8 mW for
+  the 52 SRAMs in the workload.
+- The top's lane current is injected at one point for each lane (see IR
+  drop).
+- DRC ran on a draw of windows: 308 of the top's 1,540 and 52 of the lane's
+  260. Markers in the rules that stock blocks also break were not judged. The kit has no LVS deck,
+  so LVS traced the metal to the cell pins and extracted no device.
+
+Status
+------
+
+The block is signed off as release 1.0. In the run at commit 6fd96f9 both
+levels gave SIGNOFF PASS and every one of the project's own checks passed,
+with nothing in ``signoff/pending`` (``runs/signoff_clean.rst``). The release
+runs of the sign-off command on that build are in ``runs/release.rst``.
