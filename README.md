@@ -19,7 +19,8 @@ SRAMs, the merge and the ratio unit. A lane alone is in
 **Release 1.0 is signed off.** One `make signoff` from a fresh clone of
 commit 6fd96f9, with an empty build folder, gave SIGNOFF PASS at both
 levels, and every one of the project's own checks passed
-(`runs/signoff_clean.rst`). `signoff/pending` is empty. The release runs of
+(`runs/signoff_clean.rst`). Nothing is open, so there is no
+`signoff/pending`. The release runs of
 the sign-off command on that build are recorded in `runs/release.rst`. To
 place the block, read `doc/integration.rst`.
 
@@ -63,7 +64,7 @@ typical view are estimates.
 ## What the run covers, and what it does not
 
 The RTL is frozen at commit 7e62599 (`runs/rtl_freeze.rst`). Since the
-previous release candidate, the SRAM model checks every access against the
+earlier whole runs (`runs/signoff_lane.rst`, `runs/signoff_top.rst`), the SRAM model checks every access against the
 specification in every cycle, which brought the lane's mutants from 24 to
 26 of 30 (`runs/mutants.rst`), both levels repair hold to 3 ps above the
 uncertainty instead of 10 ps, a margin derived from block and flat timing
