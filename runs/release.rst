@@ -23,7 +23,9 @@ compared with a rebuilt one, the project lists no planted fault, and the
 lane holds no hardened block. The record check compared 18 figures at the
 lane and 19 at the top with ``runs/signoff.csv`` and found them within 2%.
 A run of each level with ``--record`` on the same build then wrote the file
-again.
+again (``SIGNOFF PASS runoff_lane: 28 passed`` and ``SIGNOFF PASS runoff: 29
+passed``, the record check not applying to a run that writes it), and left
+it unchanged.
 
 What the release holds, and where the figures stand:
 
