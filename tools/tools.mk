@@ -15,12 +15,12 @@ define synthesize
 endef
 
 # Layout: one laypnr session for each stage script, which reads and writes
-# checkpoints under RESULTS.
+# checkpoints under RESULTS, with the tool's own settings from the hooks.
 # $(call layout,SCRIPT,DESIGN,LOG,ENVIRONMENT)
 define layout
 	@mkdir -p $(dir $(3))
 	@echo "layout: $(2) $(notdir $(basename $(1))), log in $(3)"
-	@$(4) THREADS=$(THREADS) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(3) 2>&1 \
+	@$(4) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit $(1) > $(3) 2>&1 \
 	  || { tail -40 $(3); false; }
 	@grep -oE "^\[(ERROR|WARNING) [A-Z]+-[0-9]+\]" $(3) | sort | uniq -c | sort -rn || true
 endef
