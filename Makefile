@@ -139,7 +139,7 @@ TOP_LAYOUT_ENV := DESIGN=$(TOP) RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_RESULTS)/re
 
 # $(call stage,DESIGN,CHECKPOINT,SCRIPT,PREREQUISITES,LEVEL,ENVIRONMENT)
 define stage
-$(BUILD)/$(1)/$(2).odb: $(call sources,$(3) $(4) flow/$(5)/settings.tcl flow/common/setup.tcl)
+$(BUILD)/$(1)/$(2).odb: $(call sources,$(3) $(4) flow/$(5)/settings.tcl flow/common/setup.tcl tools/layout_hooks.tcl)
 	$$(call layout,$(3),$(1),$(BUILD)/$(1)/logs/$(2).log,$(6))
 endef
 
@@ -157,7 +157,7 @@ $(eval $(call stage,$(TOP),5_place,flow/top/place.tcl,$(TOP_RESULTS)/4_pdn.odb f
 
 # Lane clock tree, routing and final views, repaired at the slow and fast corners
 LANE_REPAIR_ENV := $(LANE_LAYOUT_ENV) CORNERS="slow fast"
-$(eval $(call stage,$(LANE),6_cts,flow/lane/cts.tcl,$(LANE_RESULTS)/5_place.odb,lane,$(LANE_REPAIR_ENV)))
+$(eval $(call stage,$(LANE),6_cts,flow/lane/cts.tcl,$(LANE_RESULTS)/5_place.odb flow/common/scan_stitch.tcl,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),7_groute,flow/lane/groute.tcl,$(LANE_RESULTS)/6_cts.odb,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),8_droute,flow/lane/droute.tcl,$(LANE_RESULTS)/7_groute.odb,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),9_eco,flow/common/eco.tcl,$(LANE_RESULTS)/8_droute.odb flow/common/report.tcl,lane,$(LANE_REPAIR_ENV)))
@@ -180,7 +180,7 @@ LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(L
 # Top clock tree, routing and final views, repaired at the slow and fast
 # corners against the lanes' views
 TOP_REPAIR_ENV := $(TOP_LAYOUT_ENV) CORNERS="slow fast"
-$(eval $(call stage,$(TOP),6_cts,flow/top/cts.tcl,$(TOP_RESULTS)/5_place.odb flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),6_cts,flow/top/cts.tcl,$(TOP_RESULTS)/5_place.odb flow/common/report.tcl flow/common/scan_stitch.tcl,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),7_groute,flow/top/groute.tcl,$(TOP_RESULTS)/6_cts.odb,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),8_droute,flow/top/droute.tcl,$(TOP_RESULTS)/7_groute.odb,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),9_eco,flow/common/eco.tcl,$(TOP_RESULTS)/8_droute.odb flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))

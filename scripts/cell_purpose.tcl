@@ -225,6 +225,26 @@ proc hold_class {inst} {
   return "hold, no load"
 }
 
+# Name the scan inputs that a chain of buffers and inverters ends at
+proc scan_inputs {net {depth 0}} {
+  set pins {}
+  if {$net eq "NULL" || $depth > 64} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      lappend pins {*}[scan_inputs [output_net $inst] [expr {$depth + 1}]]
+    } elseif {[kind_of [$inst getMaster]] eq "flop" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend pins [$inst getName]/SI
+    }
+  }
+  return $pins
+}
+
 # Class a repair buffer on a net to or from a lane as a bus repeater. The
 # prefix rebuffer is shared by the timing-driven placer, which keeps its
 # buffers, and by setup repair.
@@ -261,6 +281,8 @@ set classes {
 foreach class $classes {
   set count($class) 0
 }
+array set hold_masters {}
+array set padded_scan {}
 set macros 0
 set physical 0
 set processed 0
@@ -278,6 +300,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^hold[0-9]} $name]} {
     set class [hold_class $inst]
+    incr hold_masters([$master getName])
+    foreach pin [scan_inputs [output_net $inst]] {
+      set padded_scan($pin) 1
+    }
   } elseif {[regexp {^(clkbuf|clkload|delaybuf|cts)} $name]} {
     set class "clock tree buffer"
   } elseif {[regexp {^lane_clock_delay} $name]} {
@@ -317,6 +343,10 @@ foreach class $classes {
 puts [format "%-40s %8d" "cells" $processed]
 puts [format "%-40s %8d" "macros (lanes and SRAMs)" $macros]
 puts [format "%-40s %8d" "taps and fillers" $physical]
+puts [format "%-40s %8d" "scan inputs behind hold cells" [array size padded_scan]]
+foreach master [lsort [array names hold_masters]] {
+  puts [format "%-40s %8d" "hold cells $master" $hold_masters($master)]
+}
 if {$count(other) > 0} {
   puts "cell purpose: $count(other) cells of no known step"
 }

@@ -209,3 +209,201 @@ proc remove_idle_tie {net} {
     remove_idle_tie $input
   }
 }
+
+# Order each chain along the clock tree once the tree stands. The leaves
+# are taken in the tree's own depth-first order, later branches first, so
+# that flops under one leaf net stay together and a hop between leaves
+# shares as much of the tree as it can. The shared part is taken back from
+# the on-chip variation at hold, and a hop to an earlier branch launches
+# after it captures. The chains keep their members, their first and last
+# flops, and the nets to and from their ports.
+proc order_scan_chains_by_clock {chains first_port band_height} {
+  set block [ord::get_db_block]
+  set band [dbu $band_height]
+  set hops 0
+  set crossings 0
+  set late_crossings 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [expr {$first_port + $chain}]
+    set order [scan_chain_flops $block $port]
+    set head [lindex $order 0]
+    set tail [lindex $order end]
+
+    # Group the inner flops by leaf net
+    set leaves [dict create]
+    foreach inst [lrange $order 1 end-1] {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+
+    # Key each leaf by the arrivals and names of its branches from the root
+    set keyed {}
+    dict for {leaf members} $leaves {
+      lappend keyed [list [clock_branch_key $leaf] $members]
+    }
+    set keyed [lsort -command compare_branch_keys $keyed]
+    set new_order [list $head]
+    foreach entry $keyed {
+      foreach inst [lsort -command [list compare_band $band] [lindex $entry 1]] {
+        lappend new_order $inst
+      }
+    }
+    lappend new_order $tail
+
+    # Rewire the scan inputs from the second flop on
+    for {set index 1} {$index < [llength $new_order]} {incr index} {
+      set previous [lindex $new_order [expr {$index - 1}]]
+      set inst [lindex $new_order $index]
+      set si [$inst findITerm SI]
+      set old_net [$si getNet]
+      set new_net [[$previous findITerm QN] getNet]
+      if {$old_net ne $new_net} {
+        $si disconnect
+        $si connect $new_net
+        remove_idle_buffers $old_net
+      }
+      incr hops
+      if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        incr crossings
+        set launch [get_property [get_pins [$previous getName]/CLK] arrival_min_rise]
+        set capture [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+        if {$capture > $launch} {
+          incr late_crossings
+        }
+      }
+    }
+    puts [format "scan chain %d: %d flops under %d leaves" $port [llength $new_order] [dict size $leaves]]
+  }
+  puts [format "scan hops %d, %d between leaves, %d of those capture later than they launch" $hops $crossings $late_crossings]
+}
+
+# List the clock nets from the root down to a leaf, each with the arrival at
+# its driver's output, negated so that later branches sort first
+proc clock_branch_key {leaf} {
+  set key {}
+  set net $leaf
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set key [linsert $key 0 [list [expr {-[get_property $pin arrival_min_rise]}] [$net getName]]]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $key
+}
+
+# Compare two leaves by their branches from the root
+proc compare_branch_keys {a b} {
+  set left [lindex $a 0]
+  set right [lindex $b 0]
+  foreach branch_a $left branch_b $right {
+    if {$branch_a eq "" || $branch_b eq ""} {
+      return [expr {$branch_a eq "" ? -1 : 1}]
+    }
+    lassign $branch_a time_a name_a
+    lassign $branch_b time_b name_b
+    if {$name_a eq $name_b} {
+      continue
+    }
+    if {$time_a != $time_b} {
+      return [expr {$time_a < $time_b ? -1 : 1}]
+    }
+    return [string compare $name_a $name_b]
+  }
+  return 0
+}
+
+# List a chain's flops from its scan input port to its scan output port,
+# through the buffers that repair may have put on the way
+proc scan_chain_flops {block port} {
+  set in_port [$block findBTerm "scan_in\[$port\]"]
+  set out_port [$block findBTerm "scan_out\[$port\]"]
+  set out_net [$out_port getNet]
+  set order {}
+  set net [$in_port getNet]
+  while {1} {
+    set next [scan_load $net]
+    if {$next eq ""} {
+      break
+    }
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {[llength $order] == 0 || ![buffered_to $net $out_net]} {
+    error "scan chain $port does not run from scan_in to scan_out"
+  }
+  return $order
+}
+
+# Find the scan flop whose scan input a net reaches, directly or through buffers
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Tell whether a net reaches another, directly or through buffers
+proc buffered_to {net target} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[buffered_to [[$inst findITerm Y] getNet] $target]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Remove buffers, and their nets, that drive nothing once a load has left
+proc remove_idle_buffers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  remove_idle_buffers $input
+}

@@ -138,6 +138,18 @@ proc repair_design_with_test_pins {{buffer 0}} {
   }
 }
 
+# Repair hold with the delay cells freed for it alone. One delay cell gives
+# a hop the tens of picoseconds that would otherwise take a string of
+# buffers, at a fraction of their leakage, while setup repair and the other
+# steps never pick these slow cells.
+set repair_hold_options {}
+proc repair_hold {margin} {
+  global hold_cells dont_use repair_hold_options
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $margin {*}$repair_hold_options
+  set_dont_use $dont_use
+}
+
 proc load_checkpoint {name} {
   read_db $::results/$name.odb
   read_libraries
@@ -163,4 +175,9 @@ proc dict_options {settings} {
     lappend options -$key $value
   }
   return $options
+}
+
+# Take the layout tool's own settings, if the build names them
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
 }

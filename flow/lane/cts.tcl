@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
+source $flow_dir/common/scan_stitch.tcl
 
 load_checkpoint 5_place
 read_sdc $::env(SDC)
@@ -27,11 +28,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Order the scan chains along the clock tree, now that it stands
+order_scan_chains_by_clock $scan_chains $scan_first_port $scan_band
+estimate_parasitics -placement
+
 # Repair slew, load and fanout of the moved gates' nets, then setup at the
 # slow corner and hold at the fast one
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 save_checkpoint 6_cts

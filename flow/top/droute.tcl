@@ -30,10 +30,16 @@ time_checkpoint 8
 # picoseconds from the estimate
 read_sdc $::env(SDC)
 time_checkpoint 8
+
+# Time hold at the fast corner with the coupling capacitors taken off the
+# early side, as when every neighbour switches the same way. Sign-off
+# grounds them, so only the ends that crosstalk could take below the hold
+# margin are padded.
+read_spef -corner fast -min -coupling_reduction_factor 0 $results/extracted.spef
 global_route -start_incremental
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1
