@@ -159,7 +159,7 @@ $(eval $(call stage,$(TOP),5_place,flow/top/place.tcl,$(TOP_RESULTS)/4_pdn.odb f
 LANE_REPAIR_ENV := $(LANE_LAYOUT_ENV) CORNERS="slow fast"
 $(eval $(call stage,$(LANE),6_cts,flow/lane/cts.tcl,$(LANE_RESULTS)/5_place.odb flow/common/scan_stitch.tcl,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),7_groute,flow/lane/groute.tcl,$(LANE_RESULTS)/6_cts.odb,lane,$(LANE_REPAIR_ENV)))
-$(eval $(call stage,$(LANE),8_droute,flow/lane/droute.tcl,$(LANE_RESULTS)/7_groute.odb,lane,$(LANE_REPAIR_ENV)))
+$(eval $(call stage,$(LANE),8_droute,flow/lane/droute.tcl,$(LANE_RESULTS)/7_groute.odb flow/common/leakage.tcl,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),9_eco,flow/common/eco.tcl,$(LANE_RESULTS)/8_droute.odb flow/common/report.tcl,lane,$(LANE_REPAIR_ENV)))
 $(eval $(call stage,$(LANE),final,flow/lane/final.tcl,$(LANE_RESULTS)/9_eco.odb flow/common/gds_merge.py flow/common/report.tcl,lane,$(LANE_REPAIR_ENV)))
 
@@ -182,7 +182,7 @@ LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(L
 TOP_REPAIR_ENV := $(TOP_LAYOUT_ENV) CORNERS="slow fast"
 $(eval $(call stage,$(TOP),6_cts,flow/top/cts.tcl,$(TOP_RESULTS)/5_place.odb flow/common/report.tcl flow/common/scan_stitch.tcl,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),7_groute,flow/top/groute.tcl,$(TOP_RESULTS)/6_cts.odb,top,$(TOP_REPAIR_ENV)))
-$(eval $(call stage,$(TOP),8_droute,flow/top/droute.tcl,$(TOP_RESULTS)/7_groute.odb,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),8_droute,flow/top/droute.tcl,$(TOP_RESULTS)/7_groute.odb flow/common/leakage.tcl,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),9_eco,flow/common/eco.tcl,$(TOP_RESULTS)/8_droute.odb flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
 $(eval $(call stage,$(TOP),final,flow/top/final.tcl,$(TOP_RESULTS)/9_eco.odb $(LANE_RESULTS)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
 

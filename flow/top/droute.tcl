@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
+source $flow_dir/common/leakage.tcl
 
 load_checkpoint 7_groute
 source $platform_dir/setRC.tcl
@@ -40,6 +41,9 @@ global_route -start_incremental
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+
+# Swap SLVT cells back to LVT where their paths keep the margin
+recover_leakage $leakage_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1

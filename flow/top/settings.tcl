@@ -58,6 +58,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # routing
 set droute_iterations 64
+set leakage_setup_margin 30
 
 # post-route ECO: what counts as a miss on the extracted routes
 set eco_setup_margin 0
