@@ -98,7 +98,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 

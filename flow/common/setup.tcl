@@ -142,11 +142,13 @@ proc repair_design_with_test_pins {{buffer 0}} {
 # a hop the tens of picoseconds that would otherwise take a string of
 # buffers, at a fraction of their leakage, while setup repair and the other
 # steps never pick these slow cells.
+# The setup margin holds for the repair too: a delay cell is slow at the SS
+# corner, and would otherwise eat the margin on a port path.
 set repair_hold_options {}
-proc repair_hold {margin} {
+proc repair_hold {hold_margin setup_margin} {
   global hold_cells dont_use repair_hold_options
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $margin {*}$repair_hold_options
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
   set_dont_use $dont_use
 }
 

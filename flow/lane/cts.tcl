@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # slow corner and hold at the fast one
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 save_checkpoint 6_cts

@@ -34,7 +34,7 @@ read_spef -corner fast -min -coupling_reduction_factor 0 $results/extracted.spef
 global_route -start_incremental
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 
 # Swap SLVT cells back to LVT where their paths keep the margin
 recover_leakage $leakage_setup_margin

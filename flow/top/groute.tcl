@@ -21,7 +21,7 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -allow_conge
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 check_placement -verbose
