@@ -4,7 +4,8 @@ Hold recovery
 Release 1.0 meets hold at the FF corner in both modes with 8 ps of
 uncertainty and the flow's 3 ps repair margin, but hold buffers are a large
 part of what the layout adds at both levels. This record finds where those
-buffers go and why, as the baseline for cutting them.
+buffers go and why, removes those that the design does not need, and
+compares release 1.1 with 1.0. No RTL or function changed.
 
 Diagnosis of release 1.0
 ------------------------
@@ -91,6 +92,32 @@ The counts in the cells record were taken at a 10 ps margin on earlier
 builds (4,447 hold buffers in the lane, 6,754 in the top). At 3 ps the lane
 holds 2,866 and the top 4,795, and scan inputs still take three quarters of
 the lane's and 57% of the top's.
+
+Every cell of 1.0 by purpose and stage, from ``scripts/cell_purpose.tcl``
+at the 3 ps margin (9_eco equals final). A hold cell's class is the first
+load that its chain reaches:
+
+====================================  ========  ========  ========  ========  ========  ========  ========  ========
+Purpose                               Lane                                    Top
+------------------------------------  --------------------------------------  --------------------------------------
+\                                     5_place   6_cts     7_groute  8_droute  5_place   6_cts     7_groute  8_droute
+====================================  ========  ========  ========  ========  ========  ========  ========  ========
+synthesis                             24,422    24,293    24,293    24,293    16,604    16,592    16,592    16,592
+port buffer                           121       121       121       121       195       187       187       187
+lane bus repeater                     0         0         0         0         490       464       464       487
+slew, capacitance and length repair   3         3         3         3         87        98        98        219
+timing rebuffering                    1,106     1,105     1,105     1,105     1,421     1,389     1,389     1,389
+setup repair, remapped gate           0         121       121       121       60        83        83        83
+hold, SRAM input                      0         135       217       227       0         642       604       605
+hold, output port or port register    0         22        24        24        0         2         3         3
+hold, flop scan input                 0         1,019     1,748     2,124     0         1,215     2,136     2,745
+hold, flop data input                 0         193       354       387       0         682       1,155     1,198
+hold, logic ahead of a flop           0         61        102       104       0         200       242       242
+clock tree and its buffers            0         892       892       892       0         774       774       774
+tie                                   33        33        33        33        40        40        40        40
+**cells**                             25,685    27,998    29,013    29,434    18,897    22,368    23,767    24,564
+scan inputs behind hold cells         0         982       1,616     1,916     0         1,139     1,795     2,369
+====================================  ========  ========  ========  ========  ========  ========  ========  ========
 
 Scan hops at the clock tree stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,6 +303,89 @@ leakage. It alone covers the worst failing hop of either level, which
 needs 20 ps to reach the margin. The L and SL versions of each cell are 15
 to 26% faster and leak about 9 and 90 times more. The figures for every
 threshold are in the script's ``hold_cells.tsv``.
+
+Fixes
+-----
+
+Every fix below went into one flow, judged at the clock tree and global
+route stages first, in trial runs of the stage scripts on the placement
+checkpoints of the 1.0 build (the top against 1.0's lane views).
+
+Scan chains along the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are still stitched by location after the first global placement,
+so that the placer sees their wires. Once the tree stands, the clock tree
+stage orders each chain again (``order_scan_chains_by_clock`` in
+``flow/common/scan_stitch.tcl``). A chain keeps its members, its first and
+last flop and the nets to and from its ports, so the chain count, the equal
+lengths and the pins stay as they were. Its inner flops are grouped by leaf
+net, and the leaves are taken in the tree's depth-first order, the branch
+whose driver output arrives later first at every level. Flops under one
+leaf stay together, in the same serpentine by place as before. A hop from
+one leaf to the next then shares as much of the tree as the two can, which
+reconvergence pessimism removal gives back, and it runs from a later branch
+to an earlier one wherever the two part.
+
+A first trial sorted the leaves by their arrival alone, in steps of 4 ps,
+and by place inside a step. It cut the failing scan hops at the tree stage
+from 412 to 37 in the lane and from 406 to 30 in the top, but leaves of
+equal arrival under different gates still missed, because the on-chip
+variation of the unshared part of their branches (about 10% of 100 ps or
+more) is not taken back. The tree order leaves 1 failing hop in the lane
+and 4 in the top, plus the chains' first flops behind the ``scan_in``
+ports (4 and 1), whose hold follows from the port budget.
+
+One delay cell a hop
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's hold repair (``repair_hold`` in ``flow/common/setup.tcl``) frees
+the kit's ``HB1xp67`` to ``HB4xp67`` delay cells in RVT for itself alone and
+bars them again after it, so that setup repair and the electrical repair
+never pick these slow cells. RVT was chosen for its leakage, a tenth of
+LVT's and a third of ``BUFx2_ASAP7_75t_R``'s. At the tree stage of the
+trial this took the lane from 369 hold buffers (tree order, buffers only)
+to 198 cells, and the top from 1,674 to 750.
+
+A delay cell is about three times slower at SS than at FF, against about
+two times for a buffer. The first clean run of the changed flow
+(commit fa39eea) put ``HB2xp67`` and ``HB1xp67`` cells on the top's input
+path from ``img_tvalid`` (111.6 ps at SS), which ended at +8.4 ps in the
+flow and at -8.2 ps in flat timing, and sized the lane's input buffers on
+``scan_in`` and ``cfg_data`` into delay cells, which left the lane at
++26.3 ps at sign-off and the top at -5.5 ps from ``scan_in[3]`` into the
+lane. The hold repair now keeps the level's setup margin, and both levels
+repair to a setup margin of 25 ps (1.0: 0 ps in the lane and 15 ps at the
+top), so that a port path keeps the slack that the flat design needs.
+
+Padding for coupling from extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing stages pad no end that meets the hold margin on the tool's own
+estimate (``tools/layout_hooks.tcl``). The detailed-route stage prices
+crosstalk itself: after extraction it reads the fast corner's parasitics
+once more for the early side, with every coupling capacitor taken off
+(``read_spef -min -coupling_reduction_factor 0``), which is the Miller
+factor 0 case of the derivation above for every net at once. Hold repair
+then pads exactly the ends that coupling could take below the 3 ps margin,
+with their own figure of loss, while the launch clock's late side keeps the
+grounded couplings that sign-off uses. Global routes carry no couplings, so
+the global-route stage repairs to the margin alone. In the lane trial this
+stage found 162 ends under the margin with couplings removed and mended them
+with 86 cells, against 421 buffers for 551 ends in 1.0.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Without the hold buffers, setup repair at the top's global route reached
+further and left 13.2% SLVT cells (8.5% in 1.0), and the top's cells leaked
+27.3 uW at TT against 22.2 uW. The detailed-route stage therefore swaps each
+SLVT cell back to its LVT twin, of the same layout, where every output keeps
+40 ps (lane) or 30 ps (top) of setup slack at SS, above 1.0's sign-off worst
+slack of +37.2 and +22.2 ps (``recover_leakage`` in
+``flow/common/leakage.tcl``). Each swap is timed and taken back if it
+misses, and clock cells stay. The repair's own power recovery was tried
+first and took itself back (it cost slack, the tool reported).
 
 Not checked
 ~~~~~~~~~~~
