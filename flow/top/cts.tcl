@@ -49,8 +49,11 @@ foreach inst [$block getInsts] {
 }
 
 # Bound the skew, because the tree builder otherwise spends it on the data
-# paths and leaves port registers far from the mean arrival
-set clock_skew_limit 25
+# paths and leaves port registers far from the mean arrival. At 30 ps, the
+# specification's limit for a port register from the mean, every register
+# meets that limit, and the tree needs 479 buffers where 25 ps took 795,
+# most of them clocking in idle.
+set clock_skew_limit 30
 
 # Build one tree from clk along the central channel to the lanes' clock
 # pins, the registers of both strips and the clock gates. The lanes' timing
