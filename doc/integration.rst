@@ -8,10 +8,12 @@ AXI4-Stream ports, scan and a memory test. It contains four hardened lanes
 (``runoff_lane``) and 52 SRAMs, and you never see the lanes at its
 boundary. The accelerator carries eight copies.
 
-Every figure below comes from the signed-off run of release 1.0: one
-``make signoff`` from a clean checkout of commit 6fd96f9, which built both
+Every figure below comes from the signed-off run of release 1.1: one
+``make signoff`` from a clean checkout of commit 2239f49, which built both
 levels, ran the sign-off command at each and ran the project's own checks
-(``runs/signoff_clean.rst``).
+(``runs/hold_recovery.rst``). Release 1.1 differs from release 1.0
+(commit 6fd96f9) in its layout alone: the same RTL, pins, outlines and
+budgets, with far fewer hold cells.
 
 Outline and pins
 ----------------
@@ -19,21 +21,27 @@ Outline and pins
 =======================  =====================================  ===================
 Item                     Value                                  Run
 =======================  =====================================  ===================
-block outline            542.7 x 271.35 µm (2:1)                signoff_clean, 6fd96f9
-block area               147,262 µm²                            signoff_clean, 6fd96f9
-lane outline             192.78 x 128.52 µm, 55.6% utilized     signoff_clean, 6fd96f9
-lanes                    2 x 2 array, lanes 0 and 1 west, even  signoff_clean, 6fd96f9
+block outline            542.7 x 271.35 µm (2:1)                hold_recovery, 2239f49
+block area               147,262 µm²                            hold_recovery, 2239f49
+lane outline             192.78 x 128.52 µm, 54.8% utilized     hold_recovery, 2239f49
+lanes                    2 x 2 array, lanes 0 and 1 west, even  hold_recovery, 2239f49
                          lanes north (R0), odd south (MX)
-channels between lanes   11.98 µm                               signoff_clean, 6fd96f9
-west strip               40.1 µm: ingress, decoder, sequencer,  signoff_clean, 6fd96f9
+channels between lanes   11.98 µm                               hold_recovery, 2239f49
+west strip               40.1 µm: ingress, decoder, sequencer,  hold_recovery, 2239f49
                          reset and memory test
-east strip               102.9 µm: prompt FIFO SRAMs, merge,    signoff_clean, 6fd96f9
+east strip               102.9 µm: prompt FIFO SRAMs, merge,    hold_recovery, 2239f49
                          ratio unit
 =======================  =====================================  ===================
 
+Each lane holds 26,938 cells after layout (24,535 at synthesis) and the
+top's own logic 20,632 (16,639), with 114,775 cells in all at synthesis.
+Of the cells that the layout adds, 198 in each lane and 787 at the top are
+hold delay cells or buffers, most of them ahead of SRAM inputs and of
+registers that ports drive.
+
 Pins are on the block edge, on M4 for the west and east edges and on M5 for
 the south edge. Positions are the pin centres in µm from the south-west
-corner, as in the block's LEF (``runs/handoff.rst``, commit 6fd96f9).
+corner, as in the block's LEF (``runs/handoff.rst``, commit 2239f49).
 
 ================================  =====  =====  =====  ==================
 Pins                              Count  Edge   Layer  Position (µm)
@@ -75,13 +83,13 @@ with your own.
 =====================================  ========  ========  =====================
 Figure                                 SS        FF        Run
 =====================================  ========  ========  =====================
-mean insertion delay at the registers  465.0 ps  280.0 ps  clock report, 6fd96f9
-register arrivals                      448.4 to  268.6 to  clock report, 6fd96f9
-                                       483.2 ps  292.3 ps
-worst port register from the mean      17.1 ps   8.5 ps    clock report, 6fd96f9
-clock latency (sign-off)               490 ps    n/a       signoff_clean, 6fd96f9
-clock skew (sign-off)                  33.1 ps   n/a       signoff_clean, 6fd96f9
-port register skew (sign-off)          16.3 ps   7.2 ps       signoff_clean, 6fd96f9
+mean insertion delay at the registers  461.7 ps  279.6 ps  clock report, 2239f49
+register arrivals                      444.4 to  267.4 to  clock report, 2239f49
+                                       476.9 ps  288.7 ps
+worst port register from the mean      14.0 ps   9.4 ps    clock report, 2239f49
+clock latency (sign-off)               484 ps    n/a       hold_recovery, 2239f49
+clock skew (sign-off)                  24.2 ps   n/a       hold_recovery, 2239f49
+port register skew (sign-off)          9.0 ps    9.1 ps    hold_recovery, 2239f49
 =====================================  ========  ========  =====================
 
 The clock report was written by ``make clock-report`` from the final
@@ -127,10 +135,13 @@ In the shift mode ``clk`` runs at 100 MHz and both ``test_mode`` and
 ``scan_en`` are 1. The block keeps 7 ns of every shift cycle and leaves you
 3 ns at every pin.
 
-The block meets these budgets with +22.2 ps of setup slack at SS and +8.6 ps
-of hold slack at FF in the functional mode, and +942 ps of setup slack in
+The block meets these budgets with +7.3 ps of setup slack at SS and +5.4 ps
+of hold slack at FF in the functional mode, and +941 ps of setup slack in
 shift. Timed flat with the lanes' netlists, the functional mode gives
-+11.5 ps and +8.9 ps, and shift +941.3 ps and +12.1 ps.
++8.7 ps and +3.7 ps, and shift +940.3 ps and +15.5 ps. The worst setup path
+runs from ``scan_in[11]`` into lane 2, where the lane's own hold delay on
+its first scan flop takes part of the path. It carries scan data only in
+the shift mode, where it has 3 ns.
 
 Reset
 -----
@@ -225,40 +236,42 @@ counts from the bumps and the lane's from its M6 supply pins.
 ============  ======  ========  ========  =====================
 Level         Share   VDD       VSS       Run
 ============  ======  ========  ========  =====================
-lane          0.8%    0.497%    0.492%    signoff_clean, 6fd96f9
-top           1.6%    1.437%    1.503%    signoff_clean, 6fd96f9
-sum           2.4%    1.934%    1.995%    both levels
+lane          0.8%    0.571%    0.465%    hold_recovery, 2239f49
+top           1.6%    1.424%    1.489%    hold_recovery, 2239f49
+sum           2.4%    1.995%    1.954%    both levels
 ============  ======  ========  ========  =====================
 
-What remains of the 2.4% is 0.47 points on VDD and 0.41 on VSS, or 2.42%
-and 2.49% against 3% at 1.25 times the power. Nothing of the limit is kept
+What remains of the 2.4% is 0.40 points on VDD and 0.45 on VSS, or 2.49%
+and 2.44% against 3% at 1.25 times the power. Nothing of the limit is kept
 for the package or for your own grid above the bumps.
 
-At the top, each lane counts with its own run's power (20.8 mW). Sign-off
+At the top, each lane counts with its own run's power (20.6 mW). Sign-off
 injects that current at the point of the lane's M6 supply pins nearest the
 lane's centre, not over the lane's straps, and the top's worst drop stands
 at those points. The top's own cells read under 0.5%. The maps are in
-``runs/pictures/ir_top_vdd.png`` and ``ir_top_vss.png``.
+``runs/pictures/ir_top_vdd.png`` and ``ir_top_vss.png``, each with its
+scale in mV and in % of 0.70 V and the bumps of both rails.
 
 Workloads
 ~~~~~~~~~
 
 Power is taken from gate-level activity of the final netlists with their
-extracted parasitics, at the typical corner (``runs/power.rst``). The SRAMs follow the specification's rule: 3 mW for an
+extracted parasitics, at the typical corner (``runs/power.rst`` describes
+the method, ``runs/hold_recovery.rst`` has these figures). The SRAMs follow the specification's rule: 3 mW for an
 SRAM accessed every cycle, scaled by its enable duty, and 0.05 mW otherwise.
 
 ==========  ==========  ==========  ==========  =============  =====
 Run         Cells (mW)  SRAMs (mW)  Total (mW)  Ratio          Limit
 ==========  ==========  ==========  ==========  =============  =====
-workload    67.5        32.2        99.7        1              n/a
-partial     36.6        14.9        51.5        0.516          0.60
-idle        2.64        2.60        5.24        0.053          0.15
-mbist       15.2        17.3        32.5        n/a            n/a
+workload    66.3        32.2        98.5        1              n/a
+partial     36.0        14.9        50.8        0.516          0.60
+idle        2.61        2.60        5.21        0.053          0.15
+mbist       14.6        17.3        31.9        n/a            n/a
 ==========  ==========  ==========  ==========  =============  =====
 
 The partial run enables lanes 0 and 1. No SRAM is enabled while the block is
 idle or in a disabled lane. Over its whole workload run, sign-off gives
-97.3 mW, which is the power of the IR analysis.
+96.2 mW, which is the power of the IR analysis.
 
 Test
 ----
@@ -267,7 +280,10 @@ Scan is full scan with mux-D flops, in 20 chains at the block's ports. Lane
 ``l`` holds chains ``4l`` to ``4l + 3`` and the top's own logic holds chains
 16 to 19. The six flops of the reset synchronizer, which reset
 asynchronously, are on no chain. Chains may invert, because the scan flop has
-only an inverting output.
+only an inverting output. Inside a chain the flops follow the clock tree,
+leaf by leaf, so that a shift needs almost no hold delay (11 scan inputs of
+a lane and 17 of the top sit behind a hold cell). The flop order is in the
+netlist, and a test program must take it from there.
 
 ==================================  ==========  =========
 Chains (``scan_in``, ``scan_out``)  Flops each  Inverting
@@ -288,7 +304,7 @@ at 1 and ``scan_en`` at 0 has no timing mode of its own.
 
 The memory test runs March C- on all 52 SRAMs in 12 steps of 2,560 cycles.
 Step n tests SRAM n of every lane and, for n < 4, prompt FIFO SRAM n. It
-draws 32.5 mW (``runs/power.rst``), a third of the workload.
+draws 31.9 mW (``runs/hold_recovery.rst``), a third of the workload.
 
 =================  =====================================================
 Pin                Behaviour
@@ -340,8 +356,8 @@ plain numbers. The kit's extraction rules have a single corner, so the three
 SPEF files are the same.
 
 In the signed-off run the sessions that wrote the top's views reported a
-setup slack of 23.2 ps (SS), 162.3 ps (TT) and 225.7 ps (FF), and the
-lane's 22.4 ps, 235.2 ps and 282.5 ps (``runs/handoff.rst``).
+setup slack of 26.6 ps (SS), 154.1 ps (TT) and 222.3 ps (FF), and the
+lane's 37.3 ps, 217.0 ps and 274.3 ps (``runs/handoff.rst``).
 
 What is estimated
 -----------------
@@ -363,7 +379,9 @@ What is estimated
 Status
 ------
 
-The block is signed off as release 1.0. In the run at commit 6fd96f9 both
+The block is signed off as release 1.1. In the run at commit 2239f49 both
 levels gave SIGNOFF PASS and every one of the project's own checks passed,
-with nothing in ``signoff/pending`` (``runs/signoff_clean.rst``). The release
+with nothing in ``signoff/pending`` (``runs/hold_recovery.rst``). The release
 runs of the sign-off command on that build are in ``runs/release.rst``.
+Release 1.0 (commit 6fd96f9, ``runs/signoff_clean.rst``) stays buildable
+from its commit.

@@ -2,7 +2,8 @@ Hand-off views
 ==============
 
 ``make handoff`` wrote the views of both levels from their final databases
-in the signed-off run at commit 6fd96f9 (``signoff_clean.rst``), into
+in the signed-off run of release 1.1 at commit 2239f49
+(``hold_recovery.rst``), into
 ``build/handoff/runoff_lane/`` and ``build/handoff/runoff/``. None of them is
 committed. Each Liberty view was written in a layout session that held its
 one corner alone, from a copy of the constraints without
@@ -33,8 +34,12 @@ The kit's extraction rules have one corner, so the three SPEF files of a
 level are equal. The sessions reported the setup slack of the design they
 modelled (ps)::
 
-    runoff_lane  slow 22.4   typical 235.2   fast 282.5
-    runoff       slow 23.2   typical 162.3   fast 225.7
+    runoff_lane  slow 37.3   typical 217.0   fast 274.3
+    runoff       slow 26.6   typical 154.1   fast 222.3
 
 The top reads the lanes' three views in its own sign-off run, and its own
 views model the whole block, lanes included, for a level above.
+
+Release 1.0 (commit 6fd96f9) wrote the same views, with the same outlines
+and pins, and reported 22.4, 235.2 and 282.5 ps for the lane and 23.2,
+162.3 and 225.7 ps for the top.

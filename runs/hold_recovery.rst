@@ -307,9 +307,12 @@ threshold are in the script's ``hold_cells.tsv``.
 Fixes
 -----
 
-Every fix below went into one flow, judged at the clock tree and global
-route stages first, in trial runs of the stage scripts on the placement
-checkpoints of the 1.0 build (the top against 1.0's lane views).
+Every fix below went into one flow. The chain order, the delay cells and
+the padding were judged at the clock tree and global route stages first, in
+trial runs of the stage scripts on the placement checkpoints of the 1.0
+build (the top against 1.0's lane views). The setup margin, the leakage
+recovery and the tree bound were judged on the checkpoints of the clean
+runs below, as each says.
 
 Scan chains along the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,13 +382,163 @@ Leakage recovery
 
 Without the hold buffers, setup repair at the top's global route reached
 further and left 13.2% SLVT cells (8.5% in 1.0), and the top's cells leaked
-27.3 uW at TT against 22.2 uW. The detailed-route stage therefore swaps each
-SLVT cell back to its LVT twin, of the same layout, where every output keeps
-40 ps (lane) or 30 ps (top) of setup slack at SS, above 1.0's sign-off worst
-slack of +37.2 and +22.2 ps (``recover_leakage`` in
-``flow/common/leakage.tcl``). Each swap is timed and taken back if it
-misses, and clock cells stay. The repair's own power recovery was tried
-first and took itself back (it cost slack, the tool reported).
+27.3 uW at TT against 22.2 uW. The detailed-route stage therefore swaps
+logic cells to a higher threshold, SLVT to LVT and then LVT to RVT, where
+every output keeps 40 ps (lane) or 30 ps (top) of setup slack at SS, above
+1.0's sign-off worst slack of +37.2 and +22.2 ps (``recover_leakage`` in
+``flow/common/leakage.tcl``). The twins share their layout, so no wire
+changes. Each swap is timed and taken back if it misses, and flops and
+clock cells stay LVT, as the specification asks. The repair's own power
+recovery was tried first and took itself back (it cost slack, the tool
+reported). The LVT to RVT step came after run 2 (below): on that run's
+routes it swapped 3,107 cells of the lane and 3,072 of the top, and the
+cells' idle power fell from 2.660 to 2.642 mW with run 2's activity.
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 2 left the cells' idle power at 2.660 mW, above 1.0's 2.636 mW. The
+power of the clock cells in idle, summed by level from run 2's activity,
+shows the whole rise in the top's tree (0.982 to 1.084 mW), while the lanes'
+trees stayed at 1.166 and 1.168 mW. The top's tree had 795 buffers against
+766 in 1.0, with 141 more ``BUFx6f`` and 124 fewer ``BUFx4``, most of them
+balancing the tree under its 25 ps skew bound, and they run in idle too.
+The bound is now 30 ps, the specification's limit for a port register from
+the mean arrival, which every register then meets. In a trial of the tree
+stage from run 2's placement the tree took 479 buffers at 30 ps and 440 at
+40 ps. In run 3, whose top placement differs because the lanes' views
+changed, the tree took 678, and the top's clock cells drew 2.527 mW in
+sign-off's workload (run 2: 2.535 mW, 1.0: 2.439 mW).
+
+Release 1.1
+-----------
+
+Clean runs
+~~~~~~~~~~
+
+Each run is one ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` from a fresh clone, with ``build/`` a link to an
+empty folder.
+
+- Run 1, commit fa39eea, stopped by hand after the top's sign-off run: the
+  lane gave SIGNOFF PASS (setup +26.3 ps, hold +3.4 ps), the top failed its
+  setup check by -5.5 ps from ``scan_in[3]`` into lane 0, and flat timing
+  gave -8.2 ps (``img_tvalid`` to ``u_ingress.count[1]``). Both came from
+  delay cells on port paths (above), fixed in commits 7e13368 to 1747249.
+- Run 2, commit 1747249: SIGNOFF PASS at both levels (lane setup +46.6 ps,
+  hold +3.2 ps; top +12.3 ps, +4.8 ps), the scan flush of all 20 chains,
+  the reset and memory test checks passed. A stop command meant for another
+  job ended the run in the power script's last timing step, after the
+  workload, partial and idle windows had been computed: the cells' idle
+  power was 2.660 mW, above 1.0's 2.636 mW (see the clock tree above).
+- Run 3, commit 2239f49, 65 minutes: SIGNOFF PASS at both levels, and
+  "signoff steps: all passed", the scan flush of all 20 chains included.
+  Its ``--record`` wrote ``runs/signoff.csv``. This run is release 1.1.
+
+::
+
+    SIGNOFF PASS runoff_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS runoff: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SCAN_SHIFT PASS
+    SCAN_SHIFT PASS
+    RESET_XCHECK PASS
+    MBIST_GATES PASS
+    MBIST_GATES PASS (the damaged SRAM was reported)
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+1.0 is the signed-off run of commit 6fd96f9 (``signoff_clean.rst``), 1.1 is
+run 3. Slack is in ps, from the sign-off command.
+
+==========================================  =========  =========  =========  =========
+Figure                                      Lane 1.0   Lane 1.1   Top 1.0    Top 1.1
+==========================================  =========  =========  =========  =========
+cells, final                                29,434     26,938     24,569     20,632
+hold cells                                  2,866      198        4,795      787
+hold cells on SRAM inputs                   227        84         605        379
+hold cells on flop scan inputs              2,124      13         2,747      22
+hold cells on flop data inputs              387        72         1,198      251
+hold cells ahead of a flop, at ports        128        29         245        135
+scan inputs behind a hold cell              1,916      11         2,370      17
+hold cells that are HBnxp67 delay cells     0          150        0          569
+clock tree buffers                          892        892        774        686
+timing rebuffering and remapped gates       1,226      1,551      1,472      1,593
+SLVT share                                  6.0%       2.2%       8.5%       1.1%
+setup, func, SS                             +37.2      +44.6      +22.2      +7.3
+hold, func, FF                              +8.6       +3.2       +8.6       +5.4
+setup, shift, SS                            +4,178     +4,149     +942       +941
+hold, shift, FF                             +8.6       +3.2       +8.6       +5.4
+flat func setup SS / hold FF                n/a        n/a        +11.5 /    +8.7 /
+                                                                  +8.9       +3.7
+flat shift setup SS / hold FF               n/a        n/a        +941.3 /   +940.3 /
+                                                                  +12.1      +15.5
+port register skew, SS                      9.7        9.9        16.3       9.0
+power, workload, TT (mW)                    20.81      20.64      97.26      96.20
+leakage of the level's own cells, TT (µW)   39.8       29.7       52.8       25.6
+IR drop VDD / VSS                           0.497 /    0.571 /    1.437 /    1.424 /
+                                            0.492%     0.465%     1.503%     1.489%
+wire length (mm)                            209.8      212.7      300.0      292.3
+==========================================  =========  =========  =========  =========
+
+The cells' power of the whole block from the project's power script
+(``scripts/power_ratios.sh``, all four lanes and the top, TT, SRAMs by the
+specification's rule apart):
+
+================================================  ==========  ==========
+Figure                                            1.0         1.1
+================================================  ==========  ==========
+cells, workload, one view (mW)                    67.547      66.329
+cells, partial, two lanes (mW)                    36.637      35.991
+cells, idle (mW)                                  2.636       2.606
+cells, memory test (mW)                           15.163      14.609
+partial / workload, cells alone                   0.542       0.543
+idle / workload, cells alone                      0.039       0.039
+partial / workload, SRAMs by the rule included    0.516       0.516
+idle / workload, SRAMs by the rule included       0.053       0.053
+cells' leakage, workload window (µW)              214.6       144.8
+cells' leakage, idle window (µW)                  281.1       182.0
+================================================  ==========  ==========
+
+Run 2, without the LVT to RVT step and with the 25 ps tree bound, gave
+66.567, 36.133 and 2.660 mW for the first three rows: its idle figure was
+over 1.0's, from the top's clock tree (above).
+
+Hold cells are 6.9% of 1.0's in the lane and 16.4% in the top (a third
+allowed), and the scan inputs behind a hold cell are 11 and 17, against a
+tenth of 1.0's 416 and 407 that missed at the tree stage (and 1,916 and
+2,370 that 1.0 padded in the end).
+
+What it cost, and why:
+
+- Hold at FF is +3.2 ps (lane) and +5.4 ps (top), against +8.6 ps. The
+  difference is the padding that 1.0 carried beyond its 3 ps margin; flat
+  hold is +3.7 ps in the functional mode and +15.5 ps in shift.
+- The top's setup is +7.3 ps, against +22.2 ps, and flat setup +8.7 ps,
+  against +11.5 ps. The worst path at both runs from a ``scan_in`` port into
+  a lane (``scan_in[11]`` into lane 2 at sign-off), through the lane's delay
+  cells on its first scan flop, which the lane's budget for ``scan_in`` (a
+  minimum input delay of 0 at the mean register arrival) asks for. Delay
+  cells are slower at SS than the buffers of 1.0. The layout's own timing of
+  the same path on the final database reads +34.9 ps, so no stage repaired
+  it: sign-off's extraction puts the register mean, from which the port's
+  500 ps count, 22 ps later (519 against 497 ps), and the lane's clock pin
+  only 15 ps later, and its port drive makes the path 19 ps slower. The path
+  carries scan data only in the shift mode, where it has +941 ps. The lane
+  itself gained setup slack (+44.6 ps).
+- The lane's VDD drop rose from 0.497% to 0.571% of its 0.8% share, at a
+  timing buffer on the lane's north edge in the channel between two SRAMs.
+- The partial ratio of the cells alone rose from 0.542 to 0.543, because the
+  workload fell more than the partial run did; both stay under 1.0's power.
+- Run time: the clean run took 65 minutes with ``THREADS=8
+  SIGNOFF_JOBS=12`` (1.0's took 105 minutes with the same settings): about
+  3 minutes of layout for both levels, 12 minutes of sign-off for the lane,
+  19 for the top, and 27 for the project's own checks, most of it the power
+  script's gate-level runs.
+
+Not checked in this job: the scan figures at the tree stage of run 3 were
+not timed again with the hold cells removed (the trial figures above stand
+for them), and no crosstalk analysis with timing windows was run.
 
 Not checked
 ~~~~~~~~~~~

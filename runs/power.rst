@@ -74,3 +74,12 @@ map's own worst point (red). The maps of the signed-off run are
 ``pictures/ir_top_vdd.png`` and ``pictures/ir_top_vss.png``. The top's worst
 points are where sign-off injects each lane's current, at the point of the
 lane's M6 supply pins nearest its centre.
+
+Release 1.1
+-----------
+
+The same script ran in the signed-off run of release 1.1 (commit 2239f49).
+The cells drew 66.3 mW in the workload, 36.0 mW in the partial run, 2.61 mW
+idle and 14.6 mW in the memory test, with the SRAMs unchanged, so the ratios
+are 0.516 and 0.053 (0.543 and 0.039 on the cells alone). The comparison
+with the figures above is in ``hold_recovery.rst``.

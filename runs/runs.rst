@@ -219,3 +219,135 @@ recorded. The record named in the last column says what the run decided.
      - 24,569
      - 542.7 x 271.4
      - signoff_clean.rst
+   * - lane
+     - global route, trial on 1.0 placement
+     - 574c1e6
+     - +18.3
+     - 0
+     - +3.6
+     - 0
+     - n/r
+     - 26,899
+     - 192.8 x 128.5
+     - hold_recovery.rst
+   * - top
+     - global route, trial on 1.0 placement
+     - 574c1e6
+     - -30.2
+     - -168.9
+     - +3.0
+     - 1
+     - n/r
+     - 20,463
+     - 542.7 x 271.4
+     - hold_recovery.rst
+   * - lane
+     - sign-off
+     - fa39eea
+     - +26.3
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 26,985
+     - 192.8 x 128.5
+     - hold_recovery.rst
+   * - top
+     - sign-off (fails setup)
+     - fa39eea
+     - -5.5
+     - -5.5
+     - n/r
+     - 0
+     - n/r
+     - 20,684
+     - 542.7 x 271.4
+     - hold_recovery.rst
+   * - lane
+     - final
+     - 1747249
+     - +39.6
+     - 0
+     - +3.7
+     - 0
+     - 0 (router)
+     - 26,938
+     - 192.8 x 128.5
+     - hold_recovery.rst
+   * - lane
+     - sign-off
+     - 1747249
+     - +46.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 26,938
+     - 192.8 x 128.5
+     - hold_recovery.rst
+   * - top
+     - final
+     - 1747249
+     - +27.4
+     - 0
+     - +5.1
+     - 0
+     - 0 (router)
+     - 21,219
+     - 542.7 x 271.4
+     - hold_recovery.rst
+   * - top
+     - sign-off
+     - 1747249
+     - +12.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,219
+     - 542.7 x 271.4
+     - hold_recovery.rst
+   * - lane
+     - final
+     - 2239f49
+     - +37.3
+     - 0
+     - +3.7
+     - 0
+     - 0 (router)
+     - 26,938
+     - 192.8 x 128.5
+     - hold_recovery.rst
+   * - lane
+     - sign-off, release 1.1
+     - 2239f49
+     - +44.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 26,938
+     - 192.8 x 128.5
+     - hold_recovery.rst
+   * - top
+     - final
+     - 2239f49
+     - +26.6
+     - 0
+     - +6.2
+     - 0
+     - 0 (router)
+     - 20,632
+     - 542.7 x 271.4
+     - hold_recovery.rst
+   * - top
+     - sign-off, release 1.1
+     - 2239f49
+     - +7.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 20,632
+     - 542.7 x 271.4
+     - hold_recovery.rst
