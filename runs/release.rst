@@ -1,5 +1,36 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the design at commit 2239f49, signed off by run 3 of
+``make signoff`` from a clean checkout of that commit
+(``hold_recovery.rst``). It has the RTL, constraints, pins and outlines of
+release 1.0 and a layout with far fewer hold cells. On that run's build,
+the sign-off command was run again at each level with the release bars
+(``signoff run signoff/NAME.toml --release``), comparing every figure with
+``runs/signoff.csv`` as run 3 recorded it. Nothing is pending.
+
+=====  ======================================================================
+Level  Verdict
+=====  ======================================================================
+lane   ``SIGNOFF PASS runoff_lane: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``
+top    ``SIGNOFF PASS runoff: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
+=====  ======================================================================
+
+The record check compared 18 figures at the lane and 19 at the top with
+``runs/signoff.csv`` and passed, and the levels check found the lane's own
+run passing. The checks that do not apply are those of release 1.0, for
+the same reasons (below).
+
+Release 1.0 (commit 6fd96f9, below) stays buildable from its commit, with
+the same command.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the design at commit 6fd96f9, signed off by the run of
 ``make signoff`` from a clean checkout of that commit (``signoff_clean.rst``).
