@@ -383,5 +383,5 @@ The block is signed off as release 1.1. In the run at commit 2239f49 both
 levels gave SIGNOFF PASS and every one of the project's own checks passed,
 with nothing in ``signoff/pending`` (``runs/hold_recovery.rst``). The release
 runs of the sign-off command on that build are in ``runs/release.rst``.
-Release 1.0 (commit 6fd96f9, ``runs/signoff_clean.rst``) stays buildable
-from its commit.
+Release 1.0 (commit 6fd96f9, ``runs/signoff_clean.rst``) is unchanged at
+its commit and builds with the same command there.

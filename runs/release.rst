@@ -26,8 +26,8 @@ The record check compared 18 figures at the lane and 19 at the top with
 run passing. The checks that do not apply are those of release 1.0, for
 the same reasons (below).
 
-Release 1.0 (commit 6fd96f9, below) stays buildable from its commit, with
-the same command.
+Release 1.0 (commit 6fd96f9, below) is unchanged at its commit, and builds
+with the same command there; it was not built again for this release.
 
 Release 1.0
 -----------

@@ -23,7 +23,7 @@ of all 20 chains included (`runs/hold_recovery.rst`). Nothing is open, so
 there is no `signoff/pending`. The release runs of the sign-off command on
 that build are recorded in `runs/release.rst`. To place the block, read
 `doc/integration.rst`. Release 1.0 (commit 6fd96f9, `runs/signoff_clean.rst`)
-stays buildable from its commit.
+is unchanged at its commit and builds with the same command there.
 
 ## Targets and results
 
