@@ -1,7 +1,10 @@
 # Runoff top, functional mode
 
-# Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Core clock. One layout serves two speed grades: 1000 ps (1.0 GHz) and
+# 909 ps (1.1 GHz). PERIOD in the environment gives the grade's period in ps;
+# without it the constraints are the 1.0 GHz grade's.
+set clk_period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 1000}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -62,5 +65,5 @@ set_output_delay {*}$outside -min 0 $test_out
 # one period and the hold and removal checks are dropped. The crossing
 # check of sign-off holds both pins to that structure.
 set async_in [get_ports {rst_n mbist_start}]
-set_max_delay 1000 -ignore_clock_latency -from $async_in
+set_max_delay $clk_period -ignore_clock_latency -from $async_in
 set_false_path -hold -from $async_in

@@ -1,7 +1,10 @@
 # Runoff lane, functional mode
 
-# Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Core clock. One layout serves two speed grades: 1000 ps (1.0 GHz) and
+# 909 ps (1.1 GHz). PERIOD in the environment gives the grade's period in ps;
+# without it the constraints are the 1.0 GHz grade's.
+set clk_period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 1000}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -24,10 +27,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers. The top's
-# registers and wires take 550 ps of every lane path, and the lane 450 ps.
+# registers and wires take 55% of every lane path (550 ps at 1.0 GHz, 500 ps
+# at 1.1 GHz), and the lane the rest.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget 550
+set budget [expr {round(0.55 * $clk_period)}]
 
 # Reset and gate enables from the sequencer
 set control_in [get_ports {rst_n run_wr run_rd}]

@@ -46,8 +46,11 @@ set_output_delay {*}$outside -min 0 $stream_out
 # Reset and memory test start
 # Both pins are asynchronous. rst_n clears the reset synchronizer at once and
 # mbist_start enters a two-stage synchronizer, so their delay is bounded by
-# one functional period and the hold and removal checks are dropped. The crossing
-# check of sign-off holds both pins to that structure.
+# one functional period (PERIOD in the environment, in ps, as in the
+# functional constraints; 1000 without it) and the hold and removal checks
+# are dropped. The crossing check of sign-off holds both pins to that
+# structure.
+set func_period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 1000}]
 set async_in [get_ports {rst_n mbist_start}]
-set_max_delay 1000 -ignore_clock_latency -from $async_in
+set_max_delay $func_period -ignore_clock_latency -from $async_in
 set_false_path -hold -from $async_in
