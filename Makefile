@@ -28,6 +28,7 @@ cell_libs = $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
 LIB_SLOW := $(call cell_libs,SS) $(LIB_DIR)/fakeram_256x64.lib
 
+include flow/grade.mk
 include tools/tools.mk
 
 # Sources count by their content, not their dates: each has a stamp whose date
@@ -111,10 +112,13 @@ synth: synth-lane synth-top
 synth-lane: $(SYNTH_LANE)
 synth-top: $(SYNTH_TOP)
 
-$(SYNTH_LANE): $(call sources,$(LANE_RTL) constraints/$(LANE)_func.sdc tools/synth.tcl)
+# Synthesis reads the functional constraints at the period that the layout is
+# built for (flow/grade.mk)
+$(SYNTH_LANE) $(SYNTH_TOP): export PERIOD := $(FLOW_PERIOD)
+$(SYNTH_LANE): $(call sources,$(LANE_RTL) constraints/$(LANE)_func.sdc tools/synth.tcl flow/grade.mk)
 	$(call synthesize,$(LANE),$(dir $@),constraints/$(LANE)_func.sdc,,,$(LANE_RTL))
 
-$(SYNTH_TOP): $(call sources,$(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl) $(wildcard $(LANE_SLOW_LIB))
+$(SYNTH_TOP): $(call sources,$(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl flow/grade.mk) $(wildcard $(LANE_SLOW_LIB))
 	$(call synthesize,$(TOP),$(dir $@),constraints/$(TOP)_func.sdc,$(LANE),$(wildcard $(LANE_SLOW_LIB)),$(TOP_RTL))
 
 counts: $(SYNTH_LANE) $(SYNTH_TOP)
@@ -132,14 +136,14 @@ LANE_RESULTS := $(BUILD)/$(LANE)
 TOP_RESULTS := $(BUILD)/$(TOP)
 LANE_LEF := $(LANE_RESULTS)/$(LANE).lef
 LANE_LAYOUT_ENV := DESIGN=$(LANE) RESULTS=$(LANE_RESULTS) REPORTS=$(LANE_RESULTS)/reports \
-  NETLIST=$(SYNTH_LANE) SDC=constraints/$(LANE)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+  NETLIST=$(SYNTH_LANE) SDC=constraints/$(LANE)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PERIOD=$(FLOW_PERIOD)
 TOP_LAYOUT_ENV := DESIGN=$(TOP) RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_RESULTS)/reports \
-  NETLIST=$(SYNTH_TOP) SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$(SYNTH_TOP) SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PERIOD=$(FLOW_PERIOD) \
   LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_SLOW_LIB) LANE_GDS=$(LANE_RESULTS)/final.gds
 
 # $(call stage,DESIGN,CHECKPOINT,SCRIPT,PREREQUISITES,LEVEL,ENVIRONMENT)
 define stage
-$(BUILD)/$(1)/$(2).odb: $(call sources,$(3) $(4) flow/$(5)/settings.tcl flow/common/setup.tcl tools/layout_hooks.tcl)
+$(BUILD)/$(1)/$(2).odb: $(call sources,$(3) $(4) flow/$(5)/settings.tcl flow/common/setup.tcl tools/layout_hooks.tcl flow/grade.mk)
 	$$(call layout,$(3),$(1),$(BUILD)/$(1)/logs/$(2).log,$(6))
 endef
 

@@ -20,7 +20,7 @@ proc swap_threshold {from to margin} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {![string match *_ASAP7_75t$from $name] || [$master isSequential]} {
+    if {![string match *_ASAP7_75t$from $name] || [$master isSequential] || [$inst isDoNotTouch]} {
       continue
     }
     set target [string range $name 0 end-[string length $from]]$to

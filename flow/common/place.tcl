@@ -84,6 +84,9 @@ stitch_scan_chains $scan_chains $scan_first_port $scan_band $sync_first_stage
 # Buffer the ports, repair slew, load and fanout, and legalize
 estimate_parasitics -placement
 repair_design_with_test_pins 1
+if {$level eq "top"} {
+  buffer_block_scan_pins $scan_pin_buffers(in) $scan_pin_buffers(out) $scan_pin_buffer_offset
+}
 detailed_placement
 
 # Repair setup on the legal placement, since legalizing moves the buffers

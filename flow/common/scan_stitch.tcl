@@ -108,6 +108,130 @@ proc nearest_flop {flops bterm skip_pattern} {
   return $best
 }
 
+# Give each scan pin of a hardened block one buffer of its own, placed in
+# the channel beside the pin, and keep repair off its two nets. The top's
+# scan ports face the lanes' pins across a lane, where no cell can stand,
+# so repair would otherwise route them round the lanes through the west
+# strip, some 300 um, while a direct wire over the lane on the upper layers
+# runs 130 to 140 um.
+proc buffer_block_scan_pins {input_master output_master offset} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set placed 0
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
+    }
+  }
+  foreach inst $blocks {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^scan_(in|out)\[(\d+)\]$} $pin -> direction bit]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+
+      # Strip the buffers between the pin and its port
+      set bterm [block_scan_port $net $direction]
+      set port_net [$bterm getNet]
+      $iterm disconnect
+      if {$direction eq "in"} {
+        remove_idle_buffers $net
+      } else {
+        strip_output_buffers $net $port_net
+      }
+
+      # Put in the pin's own buffer
+      set master [$db findMaster [expr {$direction eq "in" ? $input_master : $output_master}]]
+      set name "[$inst getName]_scan_${direction}_${bit}_buffer"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set buffer [odb::dbInst_create $block $master $name]
+      set inner [odb::dbNet_create $block "${name}_net"]
+      $iterm connect $inner
+      if {$direction eq "in"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $inner
+      } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $port_net
+      }
+      foreach {n} [list $port_net $inner] {
+        $n setDoNotTouch 1
+      }
+      $buffer setDoNotTouch 1
+
+      # Place it beside the pin, on the channel side of the block's edge
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+      if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+        set y [expr {[$box yMin] - [dbu $offset] - [$master getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + [dbu $offset]}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr placed
+    }
+  }
+  global_connect
+  puts "placed $placed scan pin buffers beside the blocks"
+}
+
+# Find the top port on the other side of a block scan pin's net, through
+# buffers
+proc block_scan_port {net direction} {
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$direction eq "in" && [$iterm isOutputSignal]} {
+      return [block_scan_port [[$inst findITerm A] getNet] $direction]
+    }
+    if {$direction eq "out" && [$iterm isInputSignal]} {
+      return [block_scan_port [[$inst findITerm Y] getNet] $direction]
+    }
+  }
+  error "net [$net getName] reaches no scan port"
+}
+
+# Remove the buffers from a block's scan output towards its port
+proc strip_output_buffers {net port_net} {
+  set buffers {}
+  set nets [list $net]
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne $port_net} {
+          lappend nets $next
+          lappend frontier $next
+        }
+      }
+    }
+  }
+  foreach inst [lsort -unique $buffers] {
+    odb::dbInst_destroy $inst
+  }
+  foreach current [lsort -unique $nets] {
+    if {[llength [$current getITerms]] == 0 && [llength [$current getBTerms]] == 0} {
+      odb::dbNet_destroy $current
+    }
+  }
+}
+
 # Join the scan outputs of hardened blocks to the top's ports. Each block's
 # scan_in[k] comes from a top port scan_in[j], and its scan_out[k] then
 # drives scan_out[j] in place of the tie that the netlist holds.
@@ -217,7 +341,14 @@ proc remove_idle_tie {net} {
 # the on-chip variation at hold, and a hop to an earlier branch launches
 # after it captures. The chains keep their members, their first and last
 # flops, and the nets to and from their ports.
-proc order_scan_chains_by_clock {chains first_port band_height} {
+#
+# With a reach, each chain first takes as its head and tail the flops of its
+# own with the earliest clock within that distance of its scan pins. The
+# scan ports are timed in functional mode against the mean register arrival,
+# so a late head needs delay cells for hold at the fast corner, which then
+# cost three times their delay in setup at the slow one, and a late tail
+# delays scan_out.
+proc order_scan_chains_by_clock {chains first_port band_height {reach 0} {skip_pattern ""}} {
   set block [ord::get_db_block]
   set band [dbu $band_height]
   set hops 0
@@ -226,6 +357,9 @@ proc order_scan_chains_by_clock {chains first_port band_height} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port [expr {$first_port + $chain}]
     set order [scan_chain_flops $block $port]
+    if {$reach > 0} {
+      set order [move_scan_ends $block $port $order [dbu $reach] $skip_pattern]
+    }
     set head [lindex $order 0]
     set tail [lindex $order end]
 
@@ -274,6 +408,87 @@ proc order_scan_chains_by_clock {chains first_port band_height} {
     puts [format "scan chain %d: %d flops under %d leaves" $port [llength $new_order] [dict size $leaves]]
   }
   puts [format "scan hops %d, %d between leaves, %d of those capture later than they launch" $hops $crossings $late_crossings]
+}
+
+# Make the earliest clocked flops near the scan pins the chain's head and
+# tail. The new head takes the old head's scan input net and the new tail
+# the old tail's load towards scan_out; the caller rewires the rest.
+proc move_scan_ends {block port order reach skip_pattern} {
+  set head [lindex $order 0]
+  set tail [lindex $order end]
+  set inner [lrange $order 1 end-1]
+  set new_head [earliest_flop_near [$block findBTerm "scan_in\[$port\]"] [concat [list $head] $inner] $reach ""]
+  set rest [lsearch -all -inline -not -exact [concat [list $head] $inner] $new_head]
+  set new_tail [earliest_flop_near [$block findBTerm "scan_out\[$port\]"] [concat $rest [list $tail]] $reach $skip_pattern]
+  set rest [lsearch -all -inline -not -exact [concat $rest [list $tail]] $new_tail]
+
+  # Hand the scan input over to the new head
+  if {$new_head ne $head} {
+    set in_net [[$head findITerm SI] getNet]
+    set si [$new_head findITerm SI]
+    set old_net [$si getNet]
+    $si disconnect
+    $si connect $in_net
+    remove_idle_buffers $old_net
+  }
+
+  # Hand the load towards scan_out over to the new tail
+  if {$new_tail ne $tail} {
+    set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    set tail_net [[$tail findITerm QN] getNet]
+    set moved 0
+    if {$tail_net eq $out_net} {
+      set bterm [$block findBTerm "scan_out\[$port\]"]
+      $bterm disconnect
+      $bterm connect [[$new_tail findITerm QN] getNet]
+      set moved 1
+    } else {
+      foreach iterm [$tail_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+            && [buffered_to [[$inst findITerm Y] getNet] $out_net [expr {[string match INV* [[$inst getMaster] getName]] ? 1 : 0}]]} {
+          $iterm disconnect
+          $iterm connect [[$new_tail findITerm QN] getNet]
+          set moved 1
+          break
+        }
+      }
+    }
+    if {!$moved} {
+      error "scan chain $port: no load of [$tail getName] leads to scan_out"
+    }
+  }
+  puts [format "scan chain %d: head %s, tail %s" $port [$new_head getName] [$new_tail getName]]
+  return [concat [list $new_head] $rest [list $new_tail]]
+}
+
+# Find the flop with the earliest clock arrival within reach of a pin
+proc earliest_flop_near {bterm flops reach skip_pattern} {
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_key {}
+  foreach inst $flops {
+    if {$skip_pattern ne "" && [string match $skip_pattern [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set key [list [get_property [get_pins [$inst getName]/CLK] arrival_min_rise] $distance]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $inst
+      set best_key $key
+    }
+  }
+  if {$best eq ""} {
+    return [lindex $flops [expr {$skip_pattern eq "" ? 0 : "end"}]]
+  }
+  return $best
 }
 
 # List the clock nets from the root down to a leaf, each with the arrival at
@@ -349,19 +564,20 @@ proc scan_chain_flops {block port} {
   return $order
 }
 
-# Find the scan flop whose scan input a net reaches, directly or through buffers
-proc scan_load {net} {
+# Find the scan flop whose scan input a net reaches, directly or through
+# buffers and pairs of inverters, which timing repair may put on the way
+proc scan_load {net {parity 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+    if {$parity == 0 && [regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
       return $inst
     }
-    if {[regexp {^(BUF|HB)} $master]} {
-      set found [scan_load [[$inst findITerm Y] getNet]]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set found [scan_load [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? 1 - $parity : $parity}]]
       if {$found ne ""} {
         return $found
       }
@@ -370,15 +586,17 @@ proc scan_load {net} {
   return ""
 }
 
-# Tell whether a net reaches another, directly or through buffers
-proc buffered_to {net target} {
-  if {$net eq $target} {
+# Tell whether a net reaches another, directly or through buffers and pairs
+# of inverters
+proc buffered_to {net target {parity 0}} {
+  if {$net eq $target && $parity == 0} {
     return 1
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      if {[buffered_to [[$inst findITerm Y] getNet] $target]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+      if {[buffered_to [[$inst findITerm Y] getNet] $target [expr {[string match INV* $master] ? 1 - $parity : $parity}]]} {
         return 1
       }
     }
@@ -386,7 +604,8 @@ proc buffered_to {net target} {
   return 0
 }
 
-# Remove buffers, and their nets, that drive nothing once a load has left
+# Remove buffers and inverters, and their nets, that drive nothing once a
+# load has left
 proc remove_idle_buffers {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -399,7 +618,7 @@ proc remove_idle_buffers {net} {
       return
     }
   }
-  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
     return
   }
   set input [[$driver findITerm A] getNet]

@@ -69,6 +69,14 @@ set core_height [expr {round($core_height / $pair) * $pair}]
 set die_height [expr {$core_height + $margin2}]
 set core_width [expr {round(($aspect_ratio * $die_height - $margin2) / $site_width) * $site_width}]
 set die_width [expr {$core_width + $margin2}]
+
+# Keep the released outline once it is fixed, since both speed grades and
+# the top's floorplan stand on it
+if {[info exists lane_core]} {
+  lassign $lane_core core_width core_height
+  set die_height [expr {$core_height + $margin2}]
+  set die_width [expr {$core_width + $margin2}]
+}
 puts [format "lane outline %.3f x %.3f um (%.3f:1), core %.3f x %.3f um, estimated utilization %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
   [expr {100.0 * $filled / ($core_width * $core_height)}]]

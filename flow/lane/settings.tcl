@@ -4,6 +4,7 @@
 set utilization 0.53
 set aspect_ratio 1.5
 set core_margin 1.08
+set lane_core {190.62 126.36}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
@@ -35,6 +36,7 @@ set clock_layers M4-M6
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set scan_band 5.4
+set scan_end_reach 40.0
 set sync_first_stage {*sync*stage1*}
 
 # clock tree

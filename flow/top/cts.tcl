@@ -163,7 +163,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # Order the scan chains along the clock tree, now that it stands
-order_scan_chains_by_clock $scan_chains $scan_first_port $scan_band
+order_scan_chains_by_clock $scan_chains $scan_first_port $scan_band $scan_end_reach $sync_first_stage
 estimate_parasitics -placement
 
 # Repair slew, load and fanout of the moved gates' nets and the SRAM leaves,

@@ -26,6 +26,9 @@ set scan_enable_port scan_en
 set scan_chains 4
 set scan_first_port 16
 set scan_band 5.4
+set scan_end_reach 20.0
+array set scan_pin_buffers {in BUFx4_ASAP7_75t_SL out BUFx8_ASAP7_75t_SL}
+set scan_pin_buffer_offset 1.0
 set sync_first_stage {*sync*stage1*}
 
 # power grid
