@@ -19,7 +19,7 @@ set spef $results/${design}_clock.spef
 time_checkpoint $stage_number $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-time_checkpoint $stage_number $spef
+time_checkpoint $stage_number $spef 0
 
 # Read the early and late arrival of a rising clock edge at a pin
 proc clock_arrival {pin corner} {

@@ -96,9 +96,16 @@ set droute_stage 8
 # up to global routing, extraction once the detailed routes exist. The
 # extraction reaches the timer only through a SPEF, which is read for each
 # corner, since a single read leaves the fast corner's hold a few
-# picoseconds off.
-proc time_checkpoint {stage_number {spef ""}} {
-  global platform_dir droute_stage corners results
+# picoseconds off. Without extract, the SPEF of the last extraction is read
+# again, as after new constraints on an unchanged database.
+#
+# The routes are extracted in the open layout tool from the checkpoint's
+# DEF, with the same rules, because this tool's own extraction gives M6 and
+# M7 some 8% less capacitance and M2 some 24% more: the top's register mean,
+# from which the port budgets count, then came out 22 ps earlier than at
+# sign-off.
+proc time_checkpoint {stage_number {spef ""} {extract 1}} {
+  global droute_stage corners results
   if {$stage_number < $droute_stage} {
     estimate_parasitics -placement
     return
@@ -106,12 +113,13 @@ proc time_checkpoint {stage_number {spef ""}} {
   if {$spef eq ""} {
     set spef $results/extracted.spef
   }
-  if {![info exists ::process_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner X
+  if {$extract} {
+    set def [file rootname $spef]_extract.def
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -exit -threads 1 \
+      $::flow_dir/common/extract.tcl >& [file rootname $spef].log
+    file delete $def
   }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
   if {[llength $corners] > 1} {
     foreach corner $corners {
       read_spef -corner $corner $spef

@@ -37,7 +37,7 @@ set_wire_rc -clock -layer M5
 set spef $results/${design}_view_$corner.spef
 time_checkpoint $stage_number $spef
 read_sdc $view_sdc
-time_checkpoint $stage_number $spef
+time_checkpoint $stage_number $spef 0
 
 # Write the view of this session's single corner
 set lib $results/${design}_$corner.lib

@@ -19,7 +19,7 @@ write_verilog $results/final.v
 time_checkpoint $droute_stage $results/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-time_checkpoint $droute_stage $results/final.spef
+time_checkpoint $droute_stage $results/final.spef 0
 report_stage final
 write_sdc $results/final.sdc
 

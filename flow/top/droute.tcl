@@ -30,7 +30,7 @@ time_checkpoint 8
 # count from its mean register arrival, which moves by some tens of
 # picoseconds from the estimate
 read_sdc $::env(SDC)
-time_checkpoint 8
+time_checkpoint 8 "" 0
 
 # Time hold at the fast corner with the coupling capacitors taken off the
 # early side, as when every neighbour switches the same way. Sign-off
