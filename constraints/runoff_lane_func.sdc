@@ -61,8 +61,16 @@ set_output_delay {*}$outside -max $budget [get_ports mbist_fail]
 set_output_delay {*}$outside -min 0 [get_ports mbist_fail]
 
 # Test pins
-set test_in [get_ports {test_mode scan_en scan_in[*]}]
+set test_in [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max $budget $test_in
 set_input_delay {*}$outside -min 0 $test_in
-set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+
+# Scan pins. They pass straight to the top's scan ports across a lane, so
+# the top's share of their paths is its own port budget of 500 ps and up to
+# 160 ps for the wire over the lane and the buffer beside the pin, at both
+# grades.
+set scan_budget 660
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -139,6 +139,9 @@ proc buffer_block_scan_pins {input_master output_master offset} {
       # Strip the buffers between the pin and its port
       set bterm [block_scan_port $net $direction]
       set port_net [$bterm getNet]
+      foreach held [concat [list $net $port_net] [block_scan_nets $net $port_net]] {
+        $held setDoNotTouch 0
+      }
       $iterm disconnect
       if {$direction eq "in"} {
         remove_idle_buffers $net
@@ -201,6 +204,29 @@ proc block_scan_port {net direction} {
     }
   }
   error "net [$net getName] reaches no scan port"
+}
+
+# List the nets between a block's scan pin net and its port's net
+proc block_scan_nets {net port_net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pin {A Y} {
+        set next [[$inst findITerm $pin] getNet]
+        if {$next ne "NULL" && $next ne $port_net && $next ne $current && [lsearch $found $next] < 0} {
+          lappend found $next
+          lappend frontier $next
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # Remove the buffers from a block's scan output towards its port

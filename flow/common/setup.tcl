@@ -139,10 +139,27 @@ proc repair_design_with_test_pins {{buffer 0}} {
   unset_case_analysis [get_ports $static_test_ports]
   if {$buffer} {
     buffer_ports
+    protect_port_buffers
   }
   repair_design
   foreach port $static_test_ports {
     set_case_analysis 0 [get_ports $port]
+  }
+}
+
+# Keep the buffer at each port: setup repair at 909 ps took some out, and
+# sign-off wants a buffer between every switching port and its logic. The
+# port's own net is kept from repair, while the buffer may still be sized.
+proc protect_port_buffers {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      $net setDoNotTouch 1
+    }
   }
 }
 

@@ -36,7 +36,7 @@ set clock_layers M4-M6
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set scan_band 5.4
-set scan_end_reach 40.0
+set scan_end_reach 80.0
 set sync_first_stage {*sync*stage1*}
 
 # clock tree
