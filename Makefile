@@ -224,16 +224,18 @@ top: $(TOP_RESULTS)/final.odb
 # extraction rules have one corner, so the three SPEF files are equal.
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_sdc,LEVEL,MODE,ENVIRONMENT)
+# $(call handoff_sdc,LEVEL,MODE,ENVIRONMENT,GRADE,PERIOD): the 1.0 GHz grade's
+# constraints as LEVEL_MODE.sdc, the others' as LEVEL_MODE_GRADE.sdc
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call sources,flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc) $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1)_$(2)$(if $(filter 1p0ghz,$(4)),,_$(4)).sdc: $(call sources,flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc) $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(dir $$@)
-	$$(call layout,flow/common/handoff_sdc.tcl,$(1),$(BUILD)/$(1)/logs/handoff_$(2).log,$(3) MODE_SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@)
+	$$(call layout,flow/common/handoff_sdc.tcl,$(1),$(BUILD)/$(1)/logs/handoff_$(2)_$(4).log,$(3) PERIOD=$(5) MODE_SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@)
+HANDOFF_SDC += $(HANDOFF)/$(1)/$(1)_$(2)$(if $(filter 1p0ghz,$(4)),,_$(4)).sdc
 endef
-$(foreach mode,func shift,$(eval $(call handoff_sdc,$(LANE),$(mode),$(LANE_LAYOUT_ENV))))
-$(foreach mode,func shift,$(eval $(call handoff_sdc,$(TOP),$(mode),$(TOP_LAYOUT_ENV))))
-
-HANDOFF_SDC := $(foreach level,$(LANE) $(TOP),$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_SDC :=
+$(foreach grade,$(GRADES),$(foreach mode,func shift,\
+  $(eval $(call handoff_sdc,$(LANE),$(mode),$(LANE_LAYOUT_ENV),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))\
+  $(eval $(call handoff_sdc,$(TOP),$(mode),$(TOP_LAYOUT_ENV),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))))
 
 handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC)
 	@for level in $(LANE) $(TOP); do \
@@ -272,24 +274,30 @@ $(TOP_RESULTS)/final.png: $(TOP_RESULTS)/final.def $(call sources,flow/common/pi
 
 pictures: $(LANE_RESULTS)/final.png $(TOP_RESULTS)/final.png
 
-# IR drop maps of both rails at both levels, from the pin voltages of the
-# last whole sign-off runs (TT, 0.70 V)
+# IR drop maps of both rails at both levels and grades, from the pin
+# voltages of the last whole sign-off runs (TT, 0.70 V); the 1.1 GHz grade's
+# maps end in _1p1ghz
 ir-maps:
 	@mkdir -p $(BUILD)/pictures
-	@for rail in VDD:POWER VSS:GROUND; do name=$${rail%%:*}; kind=$${rail##*:}; lower=$$(echo $$name | tr A-Z a-z); \
-	  scripts/ir_map.py $(BUILD)/signoff/$(LANE)/ir/$$name.voltage.csv 0.70 $$kind $(BUILD)/pictures/ir_lane_$$lower.png 1.0 || exit 1; \
-	  scripts/ir_map.py $(BUILD)/signoff/$(TOP)/ir/$$name.voltage.csv 0.70 $$kind $(BUILD)/pictures/ir_top_$$lower.png 1.0 || exit 1; \
+	@for grade in $(GRADES); do name=$${grade%%:*}; suffix=$$([ $$name = 1p0ghz ] || echo _$$name); \
+	  for rail in VDD:POWER VSS:GROUND; do rail_name=$${rail%%:*}; kind=$${rail##*:}; lower=$$(echo $$rail_name | tr A-Z a-z); \
+	    scripts/ir_map.py $(BUILD)/signoff/$(LANE)$$suffix/ir/$$rail_name.voltage.csv 0.70 $$kind $(BUILD)/pictures/ir_lane_$$lower$$suffix.png 1.0 || exit 1; \
+	    scripts/ir_map.py $(BUILD)/signoff/$(TOP)$$suffix/ir/$$rail_name.voltage.csv 0.70 $$kind $(BUILD)/pictures/ir_top_$$lower$$suffix.png 1.0 || exit 1; \
+	  done; \
 	done
 
-# Flat timing of the top with the lanes' netlists, one corner and mode a session
+# Flat timing of the top with the lanes' netlists, one corner and mode a
+# session, at each grade (flow/grade.mk) in a folder of its own
 flat-timing: $(TOP_RESULTS)/final.odb $(LANE_RESULTS)/final.odb $(call sources,scripts/flat_timing.tcl)
-	@mkdir -p $(BUILD)/flat_timing
-	@for corner in slow fast; do for mode in func shift; do \
-	  CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) sta -threads $(THREADS) -no_splash -exit \
-	    scripts/flat_timing.tcl > $(BUILD)/flat_timing/$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/flat_timing/$${mode}_$$corner.log; exit 1; }; \
-	  grep "^flat timing: $$mode" $(BUILD)/flat_timing/$${mode}_$$corner.log | tail -1; \
-	done; done
+	@for grade in $(GRADES); do name=$${grade%%:*}; period=$${grade##*:}; out=$(BUILD)/flat_timing/$$name; \
+	  mkdir -p $$out; \
+	  for corner in slow fast; do for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode PERIOD=$$period FLAT_OUT=$$out PLATFORM_DIR=$(PLATFORM_DIR) \
+	      sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $$out/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $$out/$${mode}_$$corner.log; exit 1; }; \
+	    echo "$$name: $$(grep "^flat timing: $$mode" $$out/$${mode}_$$corner.log | tail -1)"; \
+	  done; done; \
+	done
 
 # Equivalence of the placed lane, scan stitched
 $(LANE_RESULTS)/5_place.v: $(LANE_RESULTS)/5_place.odb $(call sources,scripts/write_netlist.tcl)
@@ -320,13 +328,17 @@ sim: $(CASES_STAMP)
 	@python3 -c 'import json; d = json.load(open("designs/$(TOP).json")); print("\n".join(["sim/fakeram_256x64.sv", "sim/ICGx1_ASAP7_75t_R.sv"] + d["files"] + d["bench"]["files"]))' > $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,runoff_tb,+test=$(TEST) +period_ns=1.0,$(BUILD)/sim/$(TEST).log)
 
-# The whole sign-off: both levels to GDS, the command at each level, then the
-# project's own checks on the final netlists
+# The whole sign-off: both levels to GDS, the command at each level and
+# grade, then the project's own checks on the final netlists. The lane runs
+# first at each grade, since the top's levels check reads its report: the
+# 1.0 GHz grade's configurations are signoff/LEVEL.toml, the others'
+# signoff/LEVEL_GRADE.toml, each with its own output folder.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
+grade_config = signoff/$(1)$(if $(filter 1p0ghz,$(2)),,_$(2))
 SIGNOFF_STEPS := \
-  "signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)" \
-  "signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)" \
+  $(foreach grade,$(GRADES),$(foreach level,$(LANE) $(TOP),\
+    "signoff run $(call grade_config,$(level),$(firstword $(subst :, ,$(grade)))).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(call grade_config,$(level),$(firstword $(subst :, ,$(grade))))")) \
   "scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v" \
   "scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_RESULTS)/final.v" \
   "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
@@ -334,7 +346,7 @@ SIGNOFF_STEPS := \
   "EXPECT_FAIL=1 SRAM_MODEL=sim/fakeram_256x64_stuck.sv LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
   "scripts/shares.py $(LANE_RESULTS)/final.v" \
   "scripts/shares.py $(TOP_RESULTS)/final.v" \
-  "scripts/power_ratios.sh" \
+  $(foreach grade,$(GRADES),"PERIOD=$(lastword $(subst :, ,$(grade))) POWER_DIR=$(BUILD)/power/$(firstword $(subst :, ,$(grade))) scripts/power_ratios.sh") \
   "python3 model/wordlength.py"
 
 # Run every step even when one fails, and fail at the end with the list

@@ -10,9 +10,14 @@ source scripts/check_common.sh
 # Targets of the specification
 idle_limit=0.15
 partial_limit=0.60
-sram_full_mw=3.0
 sram_idle_mw=0.05
-period_ps=1000
+
+# The grade's clock period in ps (PERIOD, 1000 without it). An SRAM access
+# costs 3 pJ, so full duty counts 3 mW at 1.0 GHz and 3.3 mW at 1.1 GHz.
+period_ps=${PERIOD:-1000}
+period_ns=$(awk -v p="$period_ps" 'BEGIN { printf "%g", p / 1000 }')
+sram_full_mw=$(awk -v p="$period_ps" 'BEGIN { printf "%.4g", 3000 / p }')
+export PERIOD=$period_ps
 
 # Simulate the SRAMs with an output that holds between reads, as the macro's
 # does, since the functional model's scrambled outputs would add activity
@@ -23,7 +28,7 @@ top_netlist=${TOP_NETLIST:-build/runoff/final.v}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 work=${POWER_DIR:-build/power}
 mkdir -p "$work"
-echo "$check_name: lane netlist $lane_netlist, top netlist $top_netlist"
+echo "$check_name: lane netlist $lane_netlist, top netlist $top_netlist, clock period $period_ps ps"
 
 # Copy the netlists, so that a layout run that rewrites them meanwhile
 # cannot mix two versions. Fillers and taps are left out, because they have
@@ -115,7 +120,7 @@ activity_files=""
 for run in workload partial idle mbist; do
   log=$work/$run.log
   echo "$check_name: $run, whole run, log in $log"
-  FILE_LIST=$list PLUSARGS="+test=$run +period_ns=1.0" timeout 1800 bash -c "$sim" > "$log" 2>&1
+  FILE_LIST=$list PLUSARGS="+test=$run +period_ns=$period_ns" timeout 1800 bash -c "$sim" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] || { tail -20 "$log"; fail "the $run run ended with exit code $status"; }
   [ "$(tail -1 "$log")" = "BENCH PASS" ] || { tail -20 "$log"; fail "the $run run did not pass"; }
@@ -151,7 +156,7 @@ for run in workload partial idle mbist; do
   log=$work/$run.activity.log
   rm -f "$saif"
   echo "$check_name: $run, activity, log in $log"
-  FILE_LIST=$list PLUSARGS="+test=$run +period_ns=1.0" ACTIVITY=$saif FROM_PS=$from TO_PS=$to \
+  FILE_LIST=$list PLUSARGS="+test=$run +period_ns=$period_ns" ACTIVITY=$saif FROM_PS=$from TO_PS=$to \
     timeout 5400 bash -c "$sim_activity" > "$log" 2>&1
   grep -E "^(ERROR|BENCH FAIL)|%Error|error:" "$log" && fail "the $run activity run failed"
   [ -s "$saif" ] || fail "no activity written for $run"
