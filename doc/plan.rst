@@ -6,7 +6,7 @@ stage of a PET reconstruction accelerator. For every view it takes a slab of
 four image slices, rotates each slice by the view angle with three shears,
 sums each rotated row into 16 TOF bins and returns the ratio of the measured
 prompts to that projection plus the randoms and scatter estimate. The block is
-built in ASAP7 for 1.0 GHz as the top level ``runoff`` with four identical
+built in ASAP7 for 1.0 GHz and 1.1 GHz as the top level ``runoff`` with four identical
 hardened lanes ``runoff_lane`` (instances ``u_lane0`` to ``u_lane3``). Lane
 ``l`` serves slice ``l``.
 
@@ -335,7 +335,7 @@ project keeps its own model in ``sim/``.
 Clocks, reset and gating
 ------------------------
 
-There is one clock, ``clk``, at 1.0 GHz in the ``func`` mode and 100 MHz in
+There is one clock, ``clk``, at 1.0 GHz or 1.1 GHz (see Speed grades) in the ``func`` mode and 100 MHz in
 the ``shift`` mode. ``rst_n`` is asserted asynchronously, released through a
 two-stage synchronizer in the top and stretched to at least four cycles. It
 reaches each lane as a synchronous reset from a top register, because ASAP7
@@ -348,6 +348,33 @@ and on register banks (coefficient sets, FIFO entries, ratio stages). The gate
 is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``.
 ``test_mode`` or ``scan_en`` opens every gate through its test pin. At least
 95% of the flops at each level sit behind a gate.
+
+Speed grades
+------------
+
+The block's clock follows its share of HBM bandwidth, one 128-bit beat a
+cycle. One layout is signed off at two speed grades, with the same outline,
+pins, SRAMs, floorplan, scan chains and function:
+
+=========  ========  ==========  ===============  =========  ==========
+Grade      Period    HBM share   View at most     Top IR     Lane IR
+                                 (8,437 cycles)   share      share
+=========  ========  ==========  ===============  =========  ==========
+1.0 GHz    1,000 ps  16.0 GB/s   8.44 µs          1.6%       0.8%
+1.1 GHz    909 ps    17.6 GB/s   7.67 µs          1.7%       0.7%
+=========  ========  ==========  ===============  =========  ==========
+
+The I/O budgets are delays outside the block, so they stay the same at
+both grades: 450 ps for the image stream, 400 ps for the prompt stream and
+500 ps for the ratio stream and the test pins, counted from the mean clock
+arrival at the registers. Inside the block the top keeps 55% of every lane
+port's cycle for its own registers and wires (550 ps at 1.0 GHz, 500 ps at
+1.1 GHz). The lane's scan pins pass straight to the top's scan ports across
+a lane, so their budget is the top's 500 ps and 160 ps for that wire and its
+buffer, 660 ps at both grades. Scan shift stays at 100 MHz. An SRAM access
+costs 3 pJ, so an SRAM accessed every cycle counts 3 mW at 1.0 GHz and
+3.3 mW at 1.1 GHz, and 0.05 mW when idle. The layout is built at the faster
+grade's period and judged at both.
 
 Scan and memory test
 --------------------
@@ -408,10 +435,10 @@ are LVT, logic is LVT or RVT, and SLVT stays at or under 25% of the cells.
 
 Static IR drop is limited to 3% per rail at 1.25 times the power of the
 sustained four-lane workload, which is 2.4% at the measured power. The budget
-is shared as 0.8% in each lane and 1.6% at the top, because the two levels'
-drops add. SRAM power for the analysis follows the specification's rule of
-3 mW for an SRAM accessed every cycle, scaled by its enable duty, and 0.05 mW
-when it is not accessed. The SRAM's own timing view charges every clock edge
+is shared as 0.8% in each lane and 1.6% at the top at the 1.0 GHz grade, and
+0.7% and 1.7% at the 1.1 GHz grade, because the two levels' drops add. SRAM power for the analysis follows the specification's rule of
+3 mW for an SRAM accessed every cycle at 1.0 GHz (3.3 mW at 1.1 GHz),
+scaled by its enable duty, and 0.05 mW when it is not accessed. The SRAM's own timing view charges every clock edge
 whether or not the SRAM is enabled, so the analysis reads that view without
 its power and adds the rule's figure to each SRAM.
 
