@@ -59,7 +59,8 @@ stage = "layout"
 reason = "the scan flops and chains are put in after the floorplan and the first global placement"
 
 [power]
-workload = "test=workload"
+# the workload at the grade's period
+workload = "test=workload +period_ns=0.909"
 
 # SRAM power by the specification's rule at this grade: 3 mW at full duty at
 # 1.0 GHz is 3 pJ an access, so an SRAM accessed every cycle at 1.1 GHz
