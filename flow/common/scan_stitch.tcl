@@ -488,7 +488,9 @@ proc move_scan_ends {block port order reach skip_pattern} {
   return [concat [list $new_head] $rest [list $new_tail]]
 }
 
-# Find the flop with the earliest clock arrival within reach of a pin
+# Find the flop with the earliest clock arrival within reach of a pin. A
+# tail, which the skip pattern marks, must be a register with a reset, so
+# that scan_out is known once reset is released.
 proc earliest_flop_near {bterm flops reach skip_pattern} {
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -496,7 +498,8 @@ proc earliest_flop_near {bterm flops reach skip_pattern} {
   set best ""
   set best_key {}
   foreach inst $flops {
-    if {$skip_pattern ne "" && [string match $skip_pattern [$inst getName]]} {
+    if {$skip_pattern ne "" && ([string match $skip_pattern [$inst getName]]
+        || ![regexp {\$_SDFF(C?E)?_} [$inst getName]])} {
       continue
     }
     lassign [$inst getLocation] x y
