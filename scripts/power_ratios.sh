@@ -165,7 +165,10 @@ for run in workload partial idle mbist; do
   # in escaped instance names, because timing analysis escapes only brackets
   sed -i '/^(INSTANCE /s/\\\([^][]\)/\1/g' "$saif"
   duration=$(sed -n 's/^(DURATION \([0-9]*\))$/\1/p' "$saif")
-  [ "$duration" = "$((to - from))" ] || fail "the $run activity covers ${duration:-no} ps, not $((to - from))"
+  # The run ends on its last event before the window's end, which at a
+  # period that is not a whole number of ns can fall a few ps short
+  [ -n "$duration" ] && [ $((to - from - duration)) -ge 0 ] && [ $((to - from - duration)) -lt "$period_ps" ] \
+    || fail "the $run activity covers ${duration:-no} ps, not $((to - from))"
   activity_files+=" $run $saif"
 
   # Count the SRAM enables of the window
