@@ -462,3 +462,49 @@ Smaller changes
   repair, so its buffer can be sized but not removed.
 - The leakage recovery leaves the scan pin buffers alone, since repair may
   not touch them.
+- A chain's tail, taken as the flop with the earliest clock near the
+  ``scan_out`` pin, must be a register with a reset. The first clean run
+  at 909 ps ended two lane chains on registers without one, and the
+  four-state reset check then saw ``scan_out`` unknown after reset.
+- The power ratios' activity window at 909 ps ends on the last clock edge
+  inside it, up to one period before the window's end, so the check now
+  accepts a shortfall of less than one period.
+
+Runs
+----
+
+Run 1, a clean ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+from a fresh clone of commit 3d2277a with an empty build folder, built the
+layout once at 909 ps and gave SIGNOFF PASS at both levels and both grades
+(lane 28 checks, top 29, at 1.0 and at 1.1 GHz). Two of the project's own
+checks failed in it: the four-state reset check (two lane chains ended on
+registers without a reset) and the power ratios at 909 ps (an activity
+window 33 ps short). Both are fixed above, and the fix of the chain tails
+changes the layout, so run 1 is not the release's run. Its figures:
+
+=========================================  ============  ============  ============  ============
+Run 1 (commit 3d2277a)                     Lane 1.0 GHz  Lane 1.1 GHz  Top 1.0 GHz   Top 1.1 GHz
+=========================================  ============  ============  ============  ============
+Setup at SS                                +101.9 ps     +23.4 ps      +97.8 ps      +6.8 ps
+Hold at FF                                 +5.3 ps       +5.3 ps       +5.2 ps       +5.2 ps
+Power in the workload                      20.77 mW      22.82 mW      96.84 mW      106.40 mW
+IR drop, VDD / VSS                         0.497/0.467%  0.546/0.513%  1.434/1.499%  1.576% / not read
+Flat timing, func setup / hold             n/a           n/a           +93.6/+5.2    +2.6/+5.2
+Flat timing, shift setup / hold            n/a           n/a           +943.5/+14.2  +852.5/+14.2
+Hold cells                                 260           260           1,017         1,017
+=========================================  ============  ============  ============  ============
+
+Run 2, the same command from a fresh clone of commit a674885 (the two fixes
+included), was under way when work stopped: the lane at 1.0 GHz gave
+SIGNOFF PASS (27 checks), and the top at 1.0 GHz, both levels at 1.1 GHz
+and the own checks had not finished. Release 1.2 therefore has no clean run
+yet, and release 1.1 (commit 2239f49) remains the release.
+
+Not done
+~~~~~~~~
+
+- A clean run of one commit with every own check passing at both grades.
+- The release runs of the sign-off command at both grades, the recorded
+  rows of ``runs/signoff.csv`` for 1.2, the cost table (cells, SLVT share,
+  leakage, power and IR before and after at each grade), the hand-off SDC
+  files at 1.1 GHz in a release build, and redrawn pictures and IR maps.
