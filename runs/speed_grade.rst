@@ -495,9 +495,9 @@ Hold cells                                 260           260           1,017    
 =========================================  ============  ============  ============  ============
 
 Run 2, the same command from a fresh clone of commit a674885 (the two fixes
-included), was under way when work stopped: the lane at 1.0 GHz gave
-SIGNOFF PASS (27 checks), and the top at 1.0 GHz, both levels at 1.1 GHz
-and the own checks had not finished. Release 1.2 therefore has no clean run
+included), was under way when work stopped: at 1.0 GHz it gave SIGNOFF
+PASS for the lane (27 checks) and the top (28 checks); both levels at
+1.1 GHz and the own checks had not finished. Release 1.2 therefore has no clean run
 yet, and release 1.1 (commit 2239f49) remains the release.
 
 Not done
