@@ -153,7 +153,7 @@ $(eval $(call stage,$(LANE),3_tapcell,flow/common/tapcell.tcl,$(LANE_RESULTS)/2_
 $(eval $(call stage,$(LANE),4_pdn,flow/lane/pdn.tcl,$(LANE_RESULTS)/3_tapcell.odb,lane,$(LANE_LAYOUT_ENV)))
 $(eval $(call stage,$(LANE),5_place,flow/lane/place.tcl,$(LANE_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/place_checks.tcl flow/common/scan_stitch.tcl,lane,$(LANE_LAYOUT_ENV)))
 
-$(eval $(call stage,$(TOP),1_floorplan,flow/top/floorplan.tcl,$(SYNTH_TOP) $(LANE_LEF) constraints/$(TOP)_func.sdc,top,$(TOP_LAYOUT_ENV)))
+$(eval $(call stage,$(TOP),1_floorplan,flow/top/floorplan.tcl,$(SYNTH_TOP) $(LANE_LEF) $(LANE_SLOW_LIB) constraints/$(TOP)_func.sdc,top,$(TOP_LAYOUT_ENV)))
 $(eval $(call stage,$(TOP),2_scan_swap,flow/common/scan_swap.tcl,$(TOP_RESULTS)/1_floorplan.odb,top,$(TOP_LAYOUT_ENV)))
 $(eval $(call stage,$(TOP),3_tapcell,flow/common/tapcell.tcl,$(TOP_RESULTS)/2_scan_swap.odb,top,$(TOP_LAYOUT_ENV)))
 $(eval $(call stage,$(TOP),4_pdn,flow/top/pdn.tcl,$(TOP_RESULTS)/3_tapcell.odb,top,$(TOP_LAYOUT_ENV)))
@@ -216,7 +216,9 @@ cts-top: $(TOP_RESULTS)/6_cts.odb
 groute-top: $(TOP_RESULTS)/7_groute.odb
 droute-top: $(TOP_RESULTS)/8_droute.odb
 eco-top: $(TOP_RESULTS)/9_eco.odb
-top: $(TOP_RESULTS)/final.odb
+# The top is built against the final lane's views, so the lane comes first
+top: lane
+	$(MAKE) $(TOP_RESULTS)/final.odb
 
 # Hand-off views of both levels from their final databases: GDS, abstract,
 # Liberty for each corner, netlist, parasitics for each corner and the
