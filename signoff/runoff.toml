@@ -27,6 +27,9 @@ name = "runoff_lane"
 lef = "build/runoff_lane/runoff_lane.lef"
 gds = "build/runoff_lane/final.gds"
 lib = { slow = "build/runoff_lane/runoff_lane_slow.lib", typical = "build/runoff_lane/runoff_lane_typical.lib", fast = "build/runoff_lane/runoff_lane_fast.lib" }
+# the lane's sign-off run at this grade; without it sign-off takes the
+# lane's latest run, which may be the 1.1 GHz grade's
+report = "build/signoff/runoff_lane/report.json"
 
 [[crossing]]
 scheme = "reset"
