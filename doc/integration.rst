@@ -345,8 +345,33 @@ File                              Content
                                   FF 0.77 V 0 C (``fast``)
 ``LEVEL.v``                       the final netlist
 ``LEVEL_CORNER.spef``             the extracted parasitics, one file a corner
-``LEVEL_MODE.sdc``                the constraints of ``func`` and ``shift``
+``LEVEL_MODE.sdc``                the constraints of ``func`` and ``shift`` at
+                                  the 1.0 GHz grade
+``LEVEL_MODE_1p1ghz.sdc``         the same at the 1.1 GHz grade
 ================================  ==============================================
+
+Files for each speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One layout serves both grades (Runoff-OSEM plan, Speed grades), so the GDS,
+the LEF, the netlist, the SPEF files and the Liberty views are the same
+files at both. A Liberty view holds delays and the lane's internal limits,
+not the clock period, so the top's ``runoff_slow.lib`` serves both grades.
+Only the constraints differ:
+
+=========  ========  =====================================================
+Grade      Period    Constraints
+=========  ========  =====================================================
+1.0 GHz    1,000 ps  ``runoff_func.sdc``, ``runoff_shift.sdc``
+1.1 GHz    909 ps    ``runoff_func_1p1ghz.sdc``, ``runoff_shift_1p1ghz.sdc``
+=========  ========  =====================================================
+
+The I/O budgets in both are the same delays outside the block (450, 400
+and 500 ps), and the shift mode is 100 MHz at both grades. At the 1.1 GHz
+grade the IR budget of the block is 1.7% at the top and 0.7% in a lane, and
+an SRAM accessed every cycle counts 3.3 mW, so plan the supply for the
+power of that grade (Status, below). The lane's files follow the same
+naming (``runoff_lane_func_1p1ghz.sdc`` and so on).
 
 Each Liberty view is written with one corner loaded, from constraints
 without the driving cell, and the top's views model the whole block, lanes
@@ -355,9 +380,12 @@ again, so that the budgets counted from the mean register arrival become
 plain numbers. The kit's extraction rules have a single corner, so the three
 SPEF files are the same.
 
-In the signed-off run the sessions that wrote the top's views reported a
-setup slack of 26.6 ps (SS), 154.1 ps (TT) and 222.3 ps (FF), and the
-lane's 37.3 ps, 217.0 ps and 274.3 ps (``runs/handoff.rst``).
+In run 3 of release 1.2 the sessions that wrote the top's views, at the
+layout's period of 909 ps and from the constraints without the driving
+cell, reported a setup slack of 27.4 ps (SS), 138.7 ps (TT) and 193.3 ps
+(FF), and the lane's 23.3 ps, 90.0 ps and 124.4 ps. Sign-off, with the
+driving cells, read the lane at +8.2 ps at SS at 909 ps. The figures of
+release 1.1 are in ``runs/handoff.rst``.
 
 What is estimated
 -----------------
@@ -379,9 +407,15 @@ What is estimated
 Status
 ------
 
-The block is signed off as release 1.1. In the run at commit 2239f49 both
-levels gave SIGNOFF PASS and every one of the project's own checks passed,
-with nothing in ``signoff/pending`` (``runs/hold_recovery.rst``). The release
-runs of the sign-off command on that build are in ``runs/release.rst``.
-Release 1.0 (commit 6fd96f9, ``runs/signoff_clean.rst``) is unchanged at
-its commit and builds with the same command there.
+The block is signed off as release 1.2, at 1.0 GHz and at 1.1 GHz with one
+layout. In run 3 at commit e246281 both levels gave SIGNOFF PASS at both
+grades and every one of the project's own checks passed at both periods,
+with nothing in ``signoff/pending`` (``runs/speed_grade.rst``). The release
+runs of the sign-off command on that build, with the configuration of
+commit 96310b4, are in ``runs/release.rst``. At 1.1 GHz the block drew
+106.05 mW in the workload (lanes and SRAMs by the specification's rule
+included) against 96.52 mW at 1.0 GHz, and the top's worst drop was 1.65%
+of its 1.7% share, so plan the supply for that grade's power. Release 1.1
+(commit 2239f49, ``runs/hold_recovery.rst``) and release 1.0 (commit
+6fd96f9, ``runs/signoff_clean.rst``) are unchanged at their commits and
+build with the same command there.

@@ -69,9 +69,10 @@ top    VSS    1.503%       1.88%           lane 2's supply node
 The two levels add to 1.93% on VDD and 2.00% on VSS, 2.42% and 2.49% at
 1.25 times the power, against 3%. ``make ir-maps`` draws the worst drop in
 each square micrometre from the sign-off runs' pin voltages, scaled to each
-map's own worst point (red). The maps of the signed-off run are
-``pictures/ir_lane_vdd.png``, ``pictures/ir_lane_vss.png``,
-``pictures/ir_top_vdd.png`` and ``pictures/ir_top_vss.png``. The top's worst
+map's own worst point (red). The maps in ``pictures/`` are now those of
+release 1.2's run 3 (``speed_grade.rst``): ``ir_lane_vdd.png``,
+``ir_lane_vss.png``, ``ir_top_vdd.png`` and ``ir_top_vss.png`` at 1.0 GHz,
+and the same names ending in ``_1p1ghz`` at 1.1 GHz. The top's worst
 points are where sign-off injects each lane's current, at the point of the
 lane's M6 supply pins nearest its centre.
 

@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the design at commit e246281 at two speed grades, 1.0 GHz
+and 1.1 GHz, signed off with one layout by run 3 of ``make signoff`` from a
+clean checkout of that commit (``speed_grade.rst``), with the sign-off
+configuration of commit 96310b4 (below). It has the RTL, pins,
+outlines, SRAMs, floorplan and scan chains of release 1.1, and a layout
+built at 909 ps. On that run's build, the sign-off command was run again at
+each level and grade with the release bars (``signoff run
+signoff/NAME.toml --release``), comparing every figure with
+``runs/signoff.csv`` as run 3 recorded it. Nothing is pending.
+
+=====  =====  ======================================================================
+Grade  Level  Verdict
+=====  =====  ======================================================================
+1.0    lane   ``SIGNOFF PASS runoff_lane: 28 passed; not applicable: lock, frozen,
+              antenna, rebuilt, levels, faults``
+1.0    top    ``SIGNOFF PASS runoff: 29 passed; not applicable: lock, frozen, antenna,
+              rebuilt, faults``
+1.1    lane   ``SIGNOFF PASS runoff_lane_1p1ghz: 28 passed; not applicable: lock,
+              frozen, antenna, rebuilt, levels, faults``
+1.1    top    ``SIGNOFF PASS runoff_1p1ghz: 29 passed; not applicable: lock, frozen,
+              antenna, rebuilt, faults``
+=====  =====  ======================================================================
+
+The record check compared 16 figures at the lane and 17 at the top, at each
+grade, with the rows of its own
+configuration in ``runs/signoff.csv`` and passed, and the levels check of
+each top found the lane's run at the same grade passing. The lock check
+does not apply in a clone that stands alone, since it compares the
+project's copies of the limits with the locked originals outside the
+repository; ``signoff lock`` in the working copy, whose limits files are
+those of commit e246281, gave ``LOCK PASS`` (0 of 7 locked files missing or
+changed). The other checks that do not apply are those of release 1.0, for the same
+reasons (below). The release runs of the top at 1.0 GHz before the one above did not pass:
+
+- The first was stopped by the machine's memory limit while four sign-off
+  runs and two simulations ran at once; a second was stopped on purpose
+  for the same reason.
+- The third, with the configuration of commit e246281, gave ``SIGNOFF FAIL
+  runoff: 27 passed; failed: ir, record``. The top's configuration at
+  1.0 GHz named no run of the lane, so sign-off counted each lane with the
+  power of the lane's latest run, which by then was the 1.1 GHz grade's
+  (22.8 mW in place of 20.75 mW). The top then read 104.71 mW in the
+  workload, against 96.52 mW recorded, and 1.645% of VSS drop, against its
+  1.6% share at 1.0 GHz. In run 3 the top's 1.0 GHz run came before the
+  lane's 1.1 GHz run, and so took the lane's 1.0 GHz power. Commit 96310b4
+  names the lane's 1.0 GHz run in the configuration, as the 1.1 GHz
+  configuration already did, and the run above used it.
+
+Release 1.1 (commit 2239f49) and release 1.0 (commit 6fd96f9, below) are
+unchanged at their commits, and build with the same command there; they
+were not signed off again for this release. Release 1.1's layout was
+rebuilt from its commit to measure its power at 909 ps
+(``speed_grade.rst``, Cost).
+
 Release 1.1
 -----------
 

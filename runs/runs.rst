@@ -351,3 +351,91 @@ recorded. The record named in the last column says what the run decided.
      - 20,632
      - 542.7 x 271.4
      - hold_recovery.rst
+   * - lane
+     - sign-off at 1.1 GHz, run 1
+     - 3d2277a
+     - +23.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - n/r
+     - 192.8 x 128.5
+     - speed_grade.rst
+   * - top
+     - sign-off at 1.1 GHz, run 1
+     - 3d2277a
+     - +6.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - n/r
+     - 542.7 x 271.4
+     - speed_grade.rst
+   * - lane
+     - final, at 909 ps
+     - e246281
+     - +5.2
+     - 0
+     - +5.2
+     - 0
+     - 0 (router)
+     - 27,531
+     - 192.8 x 128.5
+     - speed_grade.rst
+   * - lane
+     - sign-off at 1.0 GHz, release 1.2
+     - e246281
+     - +99.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 27,531
+     - 192.8 x 128.5
+     - speed_grade.rst
+   * - lane
+     - sign-off at 1.1 GHz, release 1.2
+     - e246281
+     - +8.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 27,531
+     - 192.8 x 128.5
+     - speed_grade.rst
+   * - top
+     - final, at 909 ps
+     - e246281
+     - +23.9
+     - 0
+     - +4.8
+     - 0
+     - 0 (router)
+     - 21,302
+     - 542.7 x 271.4
+     - speed_grade.rst
+   * - top
+     - sign-off at 1.0 GHz, release 1.2
+     - e246281
+     - +115.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,302
+     - 542.7 x 271.4
+     - speed_grade.rst
+   * - top
+     - sign-off at 1.1 GHz, release 1.2
+     - e246281
+     - +24.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,302
+     - 542.7 x 271.4
+     - speed_grade.rst

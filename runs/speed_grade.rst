@@ -9,16 +9,17 @@ Diagnosis at 909 ps of release 1.1's layout
 -------------------------------------------
 
 Every figure here comes from release 1.1 (commit 2239f49) and its final
-databases in ``/var/cache/runoff/build-rel11c``. The sign-off figures are from
+databases, built again from a clean checkout of that commit into an empty
+build folder (``REL11`` below). The sign-off figures are from
 sign-off 1.6d timing at 909 ps (``signoff run ... --only timing`` on the lane
-and the top, in ``/var/cache/runoff/diag15/lane`` and ``.../top``). The path
+and the top, into output folders ``DIAG/lane`` and ``DIAG/top``). The path
 classes, histograms and threshold counts come from ``scripts/speed_grade.tcl``,
 run against that build at the slow corner in the functional mode. Its outputs
-are in ``/var/cache/runoff/diag15/analysis``. Levels were run in openroad on
+are in ``DIAG/analysis``. Levels were run in openroad on
 sign-off's database and patched SEQ libraries, and the flat design in sta::
 
-    BUILD=/work/rel11c/build SIGNOFF_LANE=/var/cache/runoff/diag15/lane \
-    SIGNOFF_TOP=/var/cache/runoff/diag15/top OUT=/var/cache/runoff/diag15/analysis \
+    BUILD=REL11/build SIGNOFF_LANE=DIAG/lane \
+    SIGNOFF_TOP=DIAG/top OUT=DIAG/analysis \
     LEVEL=lane PARASITICS=signoff PERIOD=909 \
     openroad -threads 1 -no_splash -exit scripts/speed_grade.tcl
 
@@ -35,7 +36,7 @@ Failing endpoints
 
 The flat design was timed twice. Once with the repository's
 ``scripts/flat_timing.tcl`` (``PERIOD=909 CORNER=slow MODE=func
-FLAT_OUT=/var/cache/runoff/diag15/flat``), which reads the layout's SPEF, and
+FLAT_OUT=DIAG/flat``), which reads the layout's SPEF, and
 once with ``speed_grade.tcl`` on sign-off's SPEF of each level, with each
 lane's netlist in place of its timing view. With the layout's SPEF the two
 scripts agree exactly (-82.3 ps, -117.94 ns).
@@ -480,31 +481,129 @@ layout once at 909 ps and gave SIGNOFF PASS at both levels and both grades
 checks failed in it: the four-state reset check (two lane chains ended on
 registers without a reset) and the power ratios at 909 ps (an activity
 window 33 ps short). Both are fixed above, and the fix of the chain tails
-changes the layout, so run 1 is not the release's run. Its figures:
-
-=========================================  ============  ============  ============  ============
-Run 1 (commit 3d2277a)                     Lane 1.0 GHz  Lane 1.1 GHz  Top 1.0 GHz   Top 1.1 GHz
-=========================================  ============  ============  ============  ============
-Setup at SS                                +101.9 ps     +23.4 ps      +97.8 ps      +6.8 ps
-Hold at FF                                 +5.3 ps       +5.3 ps       +5.2 ps       +5.2 ps
-Power in the workload                      20.77 mW      22.82 mW      96.84 mW      106.40 mW
-IR drop, VDD / VSS                         0.497/0.467%  0.546/0.513%  1.434/1.499%  1.576% / not read
-Flat timing, func setup / hold             n/a           n/a           +93.6/+5.2    +2.6/+5.2
-Flat timing, shift setup / hold            n/a           n/a           +943.5/+14.2  +852.5/+14.2
-Hold cells                                 260           260           1,017         1,017
-=========================================  ============  ============  ============  ============
+changes the layout, so run 1 is not the release's run.
 
 Run 2, the same command from a fresh clone of commit a674885 (the two fixes
-included), was under way when work stopped: at 1.0 GHz it gave SIGNOFF
-PASS for the lane (27 checks) and the top (28 checks); both levels at
-1.1 GHz and the own checks had not finished. Release 1.2 therefore has no clean run
-yet, and release 1.1 (commit 2239f49) remains the release.
+included), gave SIGNOFF PASS for the lane (27 checks) and the top (28
+checks) at 1.0 GHz, and was stopped before the 1.1 GHz runs and the own
+checks had finished. Its build was lost, so it decided nothing.
 
-Not done
-~~~~~~~~
+Run 3, the same command from a fresh clone of commit e246281 with an empty
+build folder, is the run of release 1.2. It built the layout once at 909 ps
+and then ran, in this order, sign-off of the lane and the top at 1.0 GHz,
+both at 1.1 GHz, the scan flush of both levels, the four-state reset
+check, the memory test with and without a stuck bit, the shares of both
+levels, the power ratios at 1,000 and at 909 ps and the word-length check.
+Every step passed:
 
-- A clean run of one commit with every own check passing at both grades.
-- The release runs of the sign-off command at both grades, the recorded
-  rows of ``runs/signoff.csv`` for 1.2, the cost table (cells, SLVT share,
-  leakage, power and IR before and after at each grade), the hand-off SDC
-  files at 1.1 GHz in a release build, and redrawn pictures and IR maps.
+::
+
+    SIGNOFF PASS runoff_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS runoff: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS runoff_lane_1p1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS runoff_1p1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SCAN_SHIFT PASS          (lane: 4 chains of 1,447 flops)
+    SCAN_SHIFT PASS          (top: all 20 chains, 1,447 to 1,505 flops)
+    RESET_XCHECK PASS
+    MBIST_GATES PASS         (30,737 cycles, no fail)
+    MBIST_GATES PASS (the damaged SRAM was reported)
+    SHARES PASS              (lane: 99.7% of flops gated, SLVT 2.6%)
+    SHARES PASS              (top: 98.2% of flops gated, SLVT 1.4%)
+    POWER_RATIOS PASS        (1,000 ps: idle 0.038, partial 0.542 of the cells' power)
+    POWER_RATIOS PASS        (909 ps: idle 0.038, partial 0.542 of the cells' power)
+    PASS: package word lengths within 0.5 LSB rms
+    signoff steps: all passed
+
+Before those steps the same ``make`` wrote the hand-off views with the
+constraints of both modes at both grades, passed the floorplan checks of
+both levels, and ran the flat timing at both periods (all slacks
+positive, in the table below). The lock check does not apply in a clone
+with no locked originals beside it; ``signoff lock`` in the working copy
+passed (``release.rst``). The notes in parentheses above are from the
+checks' own lines in the log, not part of the verdict lines.
+
+=========================================  ============  ============  ============  ============
+Run 3 (commit e246281)                     Lane 1.0 GHz  Lane 1.1 GHz  Top 1.0 GHz   Top 1.1 GHz
+=========================================  ============  ============  ============  ============
+Setup at SS, func                          +99.2 ps      +8.2 ps       +115.4 ps     +24.4 ps
+Hold at FF, func                           +5.2 ps       +5.2 ps       +4.8 ps       +4.8 ps
+Setup at SS, shift                         +4,163 ps     +4,163 ps     +944 ps       +853 ps
+Layout's own last setup, at 909 ps         n/a           +5.2 ps       n/a           +23.9 ps
+Power in the workload                      20.75 mW      22.80 mW      96.52 mW      106.05 mW
+IR drop, VDD / VSS                         0.503/0.466%  0.552/0.512%  1.432/1.498%  1.573/1.645%
+IR share of the level                      0.8%          0.7%          1.6%          1.7%
+Flat timing, func setup / hold             n/a           n/a           +101.6/+4.8   +10.6/+4.8
+Flat timing, shift setup / hold            n/a           n/a           +944.3/+15.1  +853.3/+15.1
+Hold cells                                 271           271           932           932
+=========================================  ============  ============  ============  ============
+
+The layout's own last slack at 909 ps is within 3.0 ps of sign-off's in
+the lane and 0.5 ps at the top, against the 5 ps that the job allowed. The
+lane's worst path at 1.1 GHz runs from ``scan_in[2]`` into the scan input
+of the first flop of a chain (``u_shear_h2.s2_fraction[4]``), timed in the
+functional mode against the lane's 660 ps scan budget; the top's worst
+shift path is the ``mbist_start`` input into its synchronizer, bounded by a
+maximum delay of one functional period.
+
+Cost
+~~~~
+
+R1.1 and R1.2 below are releases 1.1 and 1.2. Release 1.1's layout
+(commit 2239f49, rebuilt from a clean checkout into
+an empty build folder with ``make lane top``) against release 1.2's (run
+3). Release 1.1's layout was never signed off at 1.1 GHz, since it misses
+setup there; its power and IR at 909 ps come from the 1.1 GHz sign-off
+configurations run on its build with ``--only power,ir``, and its cells'
+power from ``scripts/power_ratios.sh`` with ``PERIOD=909``, both at commit
+e246281's scripts. Its figures at 1.0 GHz are those of its signed-off run
+(``hold_recovery.rst``). The rebuilt lane's own leakage (29.69 µW) equals
+that run's.
+
+========================================================  ====================  ====================  ====================  ===============
+Figure                                                    R1.1 at 1.0 GHz       R1.2 at 1.0 GHz       R1.1 at 1.1 GHz       R1.2 at 1.1 GHz
+========================================================  ====================  ====================  ====================  ===============
+Cells, lane / top                                         26,938 / 20,632       27,531 / 21,302       as at 1.0 GHz         as at 1.0 GHz
+SLVT share, lane / top                                    2.2% / 1.1%           2.6% / 1.4%           as at 1.0 GHz         as at 1.0 GHz
+Cells' leakage at TT, own cells, lane / top (µW)          29.7 / 25.6           31.9 / 26.9           as at 1.0 GHz         as at 1.0 GHz
+Cells' leakage at TT, whole block in the workload (µW)    144.8                 154.9                 148.3                 154.9
+Cells' power, workload / partial / idle, all levels (mW)  66.33 / 35.99 / 2.61  66.20 / 35.89 / 2.53  72.97 / 39.60 / 2.92  72.77 / 39.45 / 2.76
+Power in the workload at sign-off, lane (mW)              20.64                 20.75                 22.67                 22.80
+Power in the workload at sign-off, top with lanes (mW)    96.20                 96.52                 not measured          106.05
+IR drop, lane VDD / VSS                                   0.571% / 0.465%       0.503% / 0.466%       0.628% / 0.511%       0.552% / 0.512%
+IR drop, top VDD / VSS                                    1.424% / 1.489%       1.432% / 1.498%       not measured          1.573% / 1.645%
+========================================================  ====================  ====================  ====================  ===============
+
+The faster layout costs 593 cells in the lane (2.2%) and 670 at the top
+(3.2%), 0.4 and 0.3 points of SLVT share, 2.2 µW and 1.3 µW of own
+leakage at TT, and 10.1 µW of the whole block's cells' leakage in the
+workload at 1.0 GHz. The cells' power at 1.0 GHz did not rise (66.20
+against 66.33 mW in the workload); where the difference comes from was not
+traced. At 1.1 GHz the whole block's power rises with the clock, and the
+top's VSS drop reaches 1.645% of the 1.7% share.
+
+The layout pictures (``pictures/runoff.png``, ``pictures/runoff_lane.png``)
+and the IR maps of both rails and levels at both grades
+(``pictures/ir_*.png`` at 1.0 GHz, ``pictures/ir_*_1p1ghz.png`` at
+1.1 GHz) were drawn from run 3's build by ``make signoff`` and ``make
+ir-maps``.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing failed in run 3.
+- Runs 1 and 2 are above; run 1's two failing own checks were fixed before
+  run 3.
+- Release 1.1's layout was not judged at 1.1 GHz beyond setup (diagnosis),
+  power and IR (cost); its hold, DRC and the rest at that grade were not
+  run.
+- The flow was not tried at any period below 909 ps, so the highest clock
+  at which this layout signs off is known only to lie at or above 1.1 GHz.
+- No RTL was changed, so equivalence, mutants and coverage were not redone
+  beyond what sign-off runs at each grade.
+- The release runs of the top at 1.0 GHz failed before the one that
+  passed (``release.rst``): one was stopped by the machine's memory limit,
+  and one, with the configuration of commit e246281, counted each lane with
+  the lane's 1.1 GHz power, since that configuration named no lane run,
+  and failed the IR and record checks. Run 3's own top run at 1.0 GHz came
+  before the lane's 1.1 GHz run and took the lane's 1.0 GHz power; commit
+  96310b4 names the lane run in the configuration.

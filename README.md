@@ -5,120 +5,174 @@ stage of a PET reconstruction accelerator. Each view, it rotates a four-slice
 slab of 128 x 128 pixels by three shears, sums every rotated row into 16 TOF
 bins and returns the ratio of the measured prompts to that projection plus the
 randoms and scatter estimate, one ratio per cycle. It is built in ASAP7 for
-1.0 GHz as the top level `runoff` with four hardened lanes `runoff_lane`,
+1.0 GHz and 1.1 GHz as the top level `runoff` with four hardened lanes `runoff_lane`,
 52 SRAMs in all.
 
 ![The block after routing](runs/pictures/runoff.png)
 
-*The routed top (542.7 x 271.4 µm, commit 2239f49): the four lanes in a 2 x 2
-array with 12 µm channels, the west strip with the ingress, decoder,
-sequencer and memory test, and the east strip with the four prompt FIFO
-SRAMs, the merge and the ratio unit. A lane alone is in
+*The routed top (542.7 x 271.4 µm, release 1.2, commit e246281): the four
+lanes in a 2 x 2 array with 12 µm channels, the west strip with the
+ingress, decoder, sequencer and memory test, and the east strip with the
+four prompt FIFO SRAMs, the merge and the ratio unit. A lane alone is in
 `runs/pictures/runoff_lane.png`.*
 
-**Release 1.1 is signed off.** One `make signoff` from a fresh clone of
-commit 2239f49, with an empty build folder, gave SIGNOFF PASS at both
-levels, and every one of the project's own checks passed, the scan flush
-of all 20 chains included (`runs/hold_recovery.rst`). Nothing is open, so
-there is no `signoff/pending`. The release runs of the sign-off command on
-that build are recorded in `runs/release.rst`. To place the block, read
-`doc/integration.rst`. Release 1.0 (commit 6fd96f9, `runs/signoff_clean.rst`)
-is unchanged at its commit and builds with the same command there.
+**Release 1.2 is signed off at two speed grades, 1.0 GHz and 1.1 GHz, with
+one layout.** One `make signoff` from a fresh clone of commit e246281, with
+an empty build folder, built the layout once and gave SIGNOFF PASS at both
+levels at both grades, and every one of the project's own checks passed at
+both grades, the scan flush of all 20 chains included
+(`runs/speed_grade.rst`, Runs). Nothing is open, so there is no
+`signoff/pending`. Release 1.2 is that layout with the sign-off
+configuration of commit 96310b4, whose top configuration at 1.0 GHz names
+the lane's 1.0 GHz run: without it, the release run of the top took the
+lane's 1.1 GHz power and failed (`runs/release.rst`). The release runs of
+the sign-off command on run 3's build are recorded there. The commits after
+e246281 change no source, constraint or script that synthesis or layout
+reads; one of them makes `make top` build the lane first. To place the block, read
+`doc/integration.rst`, which names the files for each grade. Release 1.1
+(commit 2239f49, `runs/hold_recovery.rst`) and release 1.0 (commit 6fd96f9,
+`runs/signoff_clean.rst`) are unchanged at their commits and build with the
+same command there.
 
 ## Targets and results
 
-Every figure comes from the run at commit 2239f49: the sign-off command at
-each level, the project's checks on the final netlists and the flat timing
-of both levels (`runs/hold_recovery.rst`). Figures that rest on the SRAM's
-typical view are estimates.
+Every figure comes from the run at commit e246281: the sign-off command at
+each level and grade, the project's checks on the final netlists at each
+grade's period and the flat timing of both levels. Figures that rest on the
+SRAM's typical view are estimates. The two grades share the layout, so a
+figure that does not depend on the clock is given once.
+
+| Target | Specification | Lane 1.0 GHz | Lane 1.1 GHz | Top 1.0 GHz | Top 1.1 GHz |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS | 30 ps uncertainty, 5% OCV | +99.2 ps | +8.2 ps | +115.4 ps | +24.4 ps |
+| Hold at FF | 8 ps uncertainty | +5.2 ps | +5.2 ps | +4.8 ps | +4.8 ps |
+| Flat timing of both levels, func | as above | n/a | n/a | +101.6 ps setup (SS), +4.8 ps hold (FF) | +10.6 ps setup (SS), +4.8 ps hold (FF) |
+| Flat timing, shift | 100 MHz | n/a | n/a | +944.3 / +15.1 ps | +853.3 / +15.1 ps |
+| Scan shift at sign-off | 100 MHz, full scan | +4,163 ps | +4,163 ps | +944 ps | +853 ps |
+| Clock skew at port registers | within 5% of the period of the mean (50 ps, 45.5 ps) | 7.3 ps | 7.3 ps | 10.5 ps | 10.5 ps |
+| Throughput | at most 8,437 cycles a view | n/a | n/a | 8,243 cycles, 8.24 µs | 8,243 cycles, 7.49 µs |
+| Idle power | at most 15% of the workload | n/a | n/a | 5.2% (3.8% of the cells' power) | 5.0% (3.8% of the cells' power) |
+| Two lanes | at most 60% of the workload | n/a | n/a | 51.6% (54.2% of the cells' power) | 51.5% (54.2% of the cells' power) |
+| SRAMs while idle or in a disabled lane | none enabled | none | none | none | none |
+| Power in the workload | SRAMs by the specification's rule (3 mW or 3.3 mW at full duty) | 20.75 mW | 22.80 mW | 96.52 mW, lanes included | 106.05 mW, lanes included |
+| IR drop at 1.25 x power | 3% per rail: lane 0.8% and top 1.6% at 1.0 GHz, lane 0.7% and top 1.7% at 1.1 GHz | 0.50% VDD, 0.47% VSS | 0.55% VDD, 0.51% VSS | 1.43% VDD, 1.50% VSS | 1.57% VDD, 1.65% VSS |
+
+The targets that do not depend on the clock, from the same run:
 
 | Target | Specification | Lane | Top |
 | --- | --- | --- | --- |
-| Setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +44.6 ps | +7.3 ps |
-| Hold at FF | 8 ps uncertainty | +3.2 ps | +5.4 ps |
-| Flat timing of both levels, func | as above | n/a | +8.7 ps setup (SS), +3.7 ps hold (FF) |
-| Scan shift | 100 MHz, full scan | +4,149 ps; 4 chains of 1,447 flushed | +941 ps; all 20 chains flushed (flat +940.3 / +15.5 ps) |
-| Clock skew at port registers | within 30 ps of the mean | 9.9 ps | 9.0 ps |
-| Throughput | at most 8,437 cycles a view | n/a | 8,243 (`view_cycles`) |
-| Size | about 118,000 cells | 24,535 at synthesis, 26,938 placed | 16,639 at synthesis, 20,632 placed; 114,775 in all at synthesis at `TOF_TAPS` = 3 (`make counts`) |
-| Outline | block 2:1, lanes 1.5:1 at 53% | 192.8 x 128.5 µm, 54.8% final | 542.7 x 271.4 µm |
+| Size | about 118,000 cells | 25,061 at synthesis, 27,531 placed | 17,262 at synthesis, 21,302 placed; 117,476 logic cells in all at `TOF_TAPS` = 3 |
+| Outline | block 2:1, lanes 1.5:1 at 53% | 192.8 x 128.5 µm, 55.0% final | 542.7 x 271.4 µm |
 | Outline area (goal at RTL freeze) | lane at most 25,200 µm², top at most 149,600 µm² | 24,776 µm² | 147,262 µm² |
 | Channels between lanes | at most 12 µm | n/a | 11.99 µm |
 | Layers | lane M1 to M6 with a third of M6 free; top M1 to M7, power on M8 and M9 | 670 of 2,008 M6 tracks free | M1 to M7, M8/M9 mesh |
-| SLVT cells | at most 25% | 2.2% | 1.1% |
+| SLVT cells | at most 25% | 2.6% | 1.4% |
 | Gated flops | at least 95% | 99.7% | 98.2% |
-| Idle power | at most 15% of the workload | n/a | 5.3% (3.9% of the cells' power) |
-| Two lanes | at most 60% of the workload | n/a | 51.6% (54.3% of the cells' power) |
-| SRAMs while idle or in a disabled lane | none enabled | none | none |
-| Power in the workload | SRAMs by the specification's rule | 20.6 mW | 96.2 mW, lanes included (98.5 mW over one view) |
-| IR drop at 1.25 x power | 3% per rail: 0.8% lane, 1.6% top | 0.57% VDD, 0.47% VSS | 1.42% VDD, 1.49% VSS |
 | DRC | no class beyond a stock block's | 0 | 0 |
 | LVS | clean | 0 opens, 0 shorts | 0 opens, 0 shorts |
 | Router violations | none | 0 | 0 |
 | Gate-level bench | all runs, random and all-ones starts | passes | passes |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 16 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 16 of 20 |
 | Coverage | 90% of lines and branches | 99.7%, 98.6% | 99.5%, 98.2% |
 | Memory test of the final netlists | passes, fails on a fault | run with the top | passes in 30,737 cycles; reports a stuck bit in a lane SRAM |
 | Four-state reset | no control output unknown | passes | passes |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | `make handoff` | `make handoff` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and grade | `make handoff` | `make handoff` |
 
-The project's own targets for release 1.1, against release 1.0 (commit
-6fd96f9), from the same runs:
+Release 1.1's own targets, which the 1.0 GHz grade keeps, and the hold
+cells, which stay within them at both grades since the layout is one:
 
-| Figure | Target | Lane 1.0 | Lane 1.1 | Top 1.0 | Top 1.1 |
+| Figure | Target | Lane 1.1 | Lane 1.2 | Top 1.1 | Top 1.2 |
 | --- | --- | --- | --- | --- | --- |
-| Hold cells in the layout | a third of 1.0's | 2,866 | 198 | 4,795 | 787 |
-| Scan inputs behind a hold cell | a tenth of 1.0's | 1,916 (416 under the margin at the tree stage) | 11 | 2,370 (407) | 17 |
-| Cells' power, workload (mW, all levels) | not above 1.0's | n/a | n/a | 67.5 | 66.3 |
-| Cells' power, partial (mW) | not above 1.0's | n/a | n/a | 36.6 | 36.0 |
-| Cells' power, idle (mW) | not above 1.0's | n/a | n/a | 2.64 | 2.61 |
-| Cells' leakage at TT, sign-off (µW, own cells) | not above 1.0's | 39.8 | 29.7 | 52.8 | 25.6 |
-| Cells' leakage at TT, whole block in the workload (µW) | not above 1.0's | n/a | n/a | 214.6 | 144.8 |
+| Hold cells in the layout | lane at most 955, top at most 1,598 | 198 | 271 | 787 | 932 |
+| Scan inputs behind a hold cell | a tenth of 1.0's (at most 191 and 237) | 11 | 14 | 17 | 19 |
+| Cells' power, workload at 1.0 GHz (mW, all levels) | not above 1.0's 67.5 | n/a | n/a | 66.3 | 66.2 |
+| Cells' power, partial at 1.0 GHz (mW) | not above 1.0's 36.6 | n/a | n/a | 36.0 | 35.9 |
+| Cells' power, idle at 1.0 GHz (mW) | not above 1.0's 2.64 | n/a | n/a | 2.61 | 2.53 |
+| Cells' leakage at TT, sign-off (µW, own cells) | not above 1.0's 39.8 and 52.8 | 29.7 | 31.9 | 25.6 | 26.9 |
+| Cells' leakage at TT, whole block in the workload (µW) | not above 1.0's 214.6 | n/a | n/a | 144.8 | 154.9 |
 
-## What changed since release 1.0
+What the faster grade cost, release 1.1's layout against release 1.2's
+(before and after), each at both grades:
 
-The RTL is frozen at commit 7e62599 (`runs/rtl_freeze.rst`). The RTL, the
-bench, the constraints, the pins and the outlines are those of 1.0; only
-the layout flow changed (`runs/hold_recovery.rst`):
+| Figure | Release 1.1 at 1.0 GHz | Release 1.2 at 1.0 GHz | Release 1.1 at 1.1 GHz | Release 1.2 at 1.1 GHz |
+| --- | --- | --- | --- | --- |
+| Cells, lane / top | 26,938 / 20,632 | 27,531 / 21,302 | as at 1.0 GHz | as at 1.0 GHz |
+| SLVT share, lane / top | 2.2% / 1.1% | 2.6% / 1.4% | as at 1.0 GHz | as at 1.0 GHz |
+| Cells' leakage at TT, own cells, lane / top (µW) | 29.7 / 25.6 | 31.9 / 26.9 | as at 1.0 GHz | as at 1.0 GHz |
+| Cells' leakage at TT, whole block in the workload (µW) | 144.8 | 154.9 | 148.3 | 154.9 |
+| Cells' power, workload / partial / idle, all levels (mW) | 66.33 / 35.99 / 2.61 | 66.20 / 35.89 / 2.53 | 72.97 / 39.60 / 2.92 | 72.77 / 39.45 / 2.76 |
+| Power in the workload at sign-off, lane (mW) | 20.64 | 20.75 | 22.67 | 22.80 |
+| Power in the workload at sign-off, top with lanes (mW) | 96.20 | 96.52 | not measured | 106.05 |
+| IR drop, lane VDD / VSS | 0.571% / 0.465% | 0.503% / 0.466% | 0.628% / 0.511% | 0.552% / 0.512% |
+| IR drop, top VDD / VSS | 1.424% / 1.489% | 1.432% / 1.498% | not measured | 1.573% / 1.645% |
 
-- After the clock tree, each scan chain is ordered along the tree, leaf by
-  leaf, later branches first, so that a hop shares its clock path and needs
-  no hold delay. Every failing hop of 1.0 crossed a leaf.
-- Hold repair uses one of the kit's RVT delay cells (`HB1xp67` to
-  `HB4xp67`) in place of a string of buffers, and keeps the setup margin,
-  which is now 25 ps at both levels.
-- The routing stages no longer pad ends that already meet the 3 ps margin.
-  The detailed-route stage pads only the ends that crosstalk could take
-  below it, timed with every coupling capacitor off the early side.
-- The detailed-route stage swaps logic from SLVT to LVT and from LVT to
-  RVT wherever its paths keep 40 ps (lane) or 30 ps (top) of setup slack.
-- The top's clock tree is bounded at 30 ps of skew, the specification's
-  limit for a port register, in place of 25 ps, which took more buffers.
+Release 1.1's layout was never signed off at 1.1 GHz, since it misses setup
+there; its figures at 909 ps come from sign-off's power and IR checks and
+the project's power script run on its rebuilt layout
+(`runs/speed_grade.rst`, Cost). Sign-off counts a lane's power at the top
+only from a whole run of the lane at the same grade, which release 1.1's
+lane fails at 1.1 GHz, so its top figures at that grade were not measured.
 
-The cost is setup and hold margin. Hold at FF fell from +8.6 ps to +3.2 ps
-(lane) and +5.4 ps (top), which is the padding that the timing did not need.
-The top's setup fell from +22.2 ps to +7.3 ps and flat setup from +11.5 ps
-to +8.7 ps: the worst path now enters a lane's `scan_in`, where the lane's
-own hold delay cells for its scan input budget are slow at SS, and the
-layout's own timing read that path at +34.9 ps, so it was not repaired
-(`runs/hold_recovery.rst`). That path carries scan data only, in the shift
-mode, where it has 3 ns. The lane's VDD drop rose from 0.50% to 0.57% of
-its 0.8% share.
+## What changed since release 1.1
+
+The RTL, the bench, the pins, the outlines, the SRAMs, the floorplan and
+the scan chains' flops are those of release 1.1. What changed is the
+layout flow, the constraints' period, the sign-off configurations and the
+project's own checks (`runs/speed_grade.rst`, Fixes):
+
+- Synthesis and every layout stage build at the 1.1 GHz grade's period
+  (909 ps, `flow/grade.mk`), and sign-off and the own checks judge the one
+  layout at 1,000 ps and at 909 ps. The constraints take the period from
+  `PERIOD`.
+- The routed stages extract their checkpoints the way sign-off does, so the
+  register mean from which the port budgets count is sign-off's. The flow's
+  last slack and sign-off's agreed within 1 ps at both levels on the first
+  layout built this way; release 1.1's differed by 27 ps on the top's
+  `scan_in` paths.
+- Each lane scan pin gets a buffer of its own in the channel beside it, and
+  repair keeps off its nets, so that a top `scan_in` port's net runs
+  straight over the lane instead of round it.
+- After the clock tree each chain takes as head and tail its own flop with
+  the earliest clock near its pins, and every tail is a register with a
+  reset. The lane's scan pins have a budget of 660 ps at both grades: the
+  top's 500 ps port budget and 160 ps for the wire over the lane and the
+  buffer beside the pin.
+- Every port's own net is kept from repair, so its buffer can be resized
+  but not removed.
+- The new configurations `signoff/runoff_1p1ghz.toml` and
+  `signoff/runoff_lane_1p1ghz.toml` include the grade's locked limits, with
+  SRAM power at 3.3 mW an SRAM at full duty (3 pJ an access). `make
+  handoff` writes the constraints of each mode at both grades.
+- The power ratios check accepts an activity window that ends less than
+  one period early, as it does at 909 ps.
+
+The cost is setup margin at 1.0 GHz traded for 1.1 GHz, more cells and
+SLVT, and the IR share. At 1.1 GHz the top's VSS drop reads 1.65% of its
+1.7% share, and the lane's worst setup path (+8.2 ps) is a `scan_in` port
+into the first flop of a chain, timed in the functional mode against the
+lane's 660 ps scan budget; the lane's own logic keeps more.
 
 Weaknesses that the runs show:
 
+- The 1.1 GHz grade has thin margins: +8.2 ps setup in the lane, +24.4 ps at
+  the top and +10.6 ps flat, and 0.05 points of IR at the top's VSS. The
+  first clean run at 909 ps (commit 3d2277a) read +23.4 ps in the lane and
+  +2.6 ps flat, so the margins move by some 15 ps from one layout to the
+  next.
 - Sign-off feeds each lane's current into each of the lane's M6 supply pins
-  at one point, nearest the lane's centre, so the top's worst drop (1.49%
-  of 1.6%) stands at those points; the top's own cells read under 0.5%.
+  at one point, nearest the lane's centre, so the top's worst drop (1.65%
+  of 1.7% at 1.1 GHz) stands at those points; the top's own cells read
+  well under 1%.
 - The SRAM has only a typical timing view and no layout: its timing, power
   and the DRC around it are estimates.
 - The DRC deck runs on a draw of windows (52 of 260 in the lane, 308 of
   1,540 at the top).
-- Two lane mutants (#18, #25) and four top mutants (#4, #7, #21, #29)
-  survive in the release run; in 1.0's run sign-off also left lane #15 and
-  #27, which it now proves equivalent (`runs/mutants.rst` argues each). No
-  check at the lane's own ports was added, so `room` and the outputs held
-  while not valid are checked only through the top's ports.
+- Four of the 30 mutants survive at each level: lane #15, #18, #25 and #27,
+  top #4, #7, #21 and #29 (`runs/mutants.rst` argues each). In release
+  1.1's run sign-off proved lane #15 and #27 equivalent; in this run it
+  did not, and counted them as survivors. No check at the lane's own ports was added,
+  so `room` and the outputs held while not valid are checked only through
+  the top's ports.
 - The read-range check in the SRAM model admits any word in the view's read
   range; it does not follow the ray being read.
 - Coupling at the detailed-route stage is priced with every neighbour
@@ -126,6 +180,11 @@ Weaknesses that the runs show:
   analysis with timing windows was run, and sign-off grounds the couplings.
 - The IR maps take the feed points from the solver scripts that sign-off
   writes beside its results, a format of the sign-off command's own.
+- At commit e246281 and before, `make top` from an empty build folder
+  placed the top without the lane's timing view and stopped at the
+  placement checks, since the top's floorplan did not depend on that view;
+  `make signoff`, and `make lane` followed by `make top`, were not
+  affected. `make top` now builds the lane first.
 
 ## Using the repository
 
