@@ -184,7 +184,9 @@ Weaknesses that the runs show:
   placed the top without the lane's timing view and stopped at the
   placement checks, since the top's floorplan did not depend on that view;
   `make signoff`, and `make lane` followed by `make top`, were not
-  affected. `make top` now builds the lane first.
+  affected. `make top` now builds the lane first. On run 3's build the
+  changed `make lane top` rebuilt nothing; it has not yet been run from an
+  empty build folder.
 
 ## Using the repository
 
