@@ -42,8 +42,8 @@ $(STAMPS)/%.md5: FORCE
 FORCE:
 
 .PHONY: all help cases bench signoff-fn mutants synth synth-lane synth-top counts \
-  equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane floorplan-top \
-  place-top cts-top groute-top droute-top eco-lane eco-top top clock-report pictures flat-timing early-lane early-top \
+  equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane start \
+  function-eco eco-top top top-rebuild clock-report pictures flat-timing early-lane early-top \
   check-floorplan check-floorplan-top sim ci clean handoff ir-maps mutants-lane mutants-top signoff
 
 all: synth
@@ -60,11 +60,12 @@ help:
 	@echo "place-lane     lane layout through global placement"
 	@echo "abstract-lane  lane abstract for the top"
 	@echo "lane           lane layout to GDS, with its abstract and timing views"
-	@echo "place-top      top layout through global placement"
-	@echo "cts-top        top clock tree, against the lanes' views"
+	@echo "start          release 1.2's routed top, rebuilt from its commit"
+	@echo "function-eco   functional ECO of the start's top to the new RTL"
 	@echo "eco-lane       post-route repair of the routed lane, on its extracted wires"
 	@echo "eco-top        post-route repair of the routed top, on its extracted wires"
-	@echo "top            top layout to GDS, merged with the lane's"
+	@echo "top            top layout to GDS by the ECO, merged with the lane's"
+	@echo "top-rebuild    top layout built whole from the new RTL, the fallback"
 	@echo "handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "clock-report   insertion delay and port register skew of both levels"
 	@echo "pictures       layout pictures of both final databases"
@@ -106,7 +107,10 @@ mutants-top: $(CASES_STAMP) $(SRAM_POWER_VIEW)
 # Synthesis
 SYNTH_LANE := $(BUILD)/synth/$(LANE)/$(LANE).v
 SYNTH_TOP := $(BUILD)/synth/$(TOP)/$(TOP).v
-LANE_SLOW_LIB := $(BUILD)/$(LANE)/$(LANE)_slow.lib
+# The lane that the top reads is release 1.2's, taken from that release's
+# rebuild (the start, below)
+LANE_FINAL := $(BUILD)/start/build/$(LANE)
+LANE_SLOW_LIB := $(LANE_FINAL)/$(LANE)_slow.lib
 
 synth: synth-lane synth-top
 synth-lane: $(SYNTH_LANE)
@@ -139,7 +143,9 @@ LANE_LAYOUT_ENV := DESIGN=$(LANE) RESULTS=$(LANE_RESULTS) REPORTS=$(LANE_RESULTS
   NETLIST=$(SYNTH_LANE) SDC=constraints/$(LANE)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PERIOD=$(FLOW_PERIOD)
 TOP_LAYOUT_ENV := DESIGN=$(TOP) RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_RESULTS)/reports \
   NETLIST=$(SYNTH_TOP) SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PERIOD=$(FLOW_PERIOD) \
-  LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_SLOW_LIB) LANE_GDS=$(LANE_RESULTS)/final.gds
+  LANE_LEF=$(LANE_FINAL_LEF) LANE_LIB=$(LANE_SLOW_LIB) LANE_GDS=$(LANE_FINAL)/final.gds
+LANE_FINAL_ENV := DESIGN=$(LANE) RESULTS=$(LANE_FINAL) REPORTS=$(LANE_FINAL)/reports \
+  SDC=constraints/$(LANE)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PERIOD=$(FLOW_PERIOD)
 
 # $(call stage,DESIGN,CHECKPOINT,SCRIPT,PREREQUISITES,LEVEL,ENVIRONMENT)
 define stage
@@ -152,12 +158,6 @@ $(eval $(call stage,$(LANE),2_scan_swap,flow/common/scan_swap.tcl,$(LANE_RESULTS
 $(eval $(call stage,$(LANE),3_tapcell,flow/common/tapcell.tcl,$(LANE_RESULTS)/2_scan_swap.odb,lane,$(LANE_LAYOUT_ENV)))
 $(eval $(call stage,$(LANE),4_pdn,flow/lane/pdn.tcl,$(LANE_RESULTS)/3_tapcell.odb,lane,$(LANE_LAYOUT_ENV)))
 $(eval $(call stage,$(LANE),5_place,flow/lane/place.tcl,$(LANE_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/place_checks.tcl flow/common/scan_stitch.tcl,lane,$(LANE_LAYOUT_ENV)))
-
-$(eval $(call stage,$(TOP),1_floorplan,flow/top/floorplan.tcl,$(SYNTH_TOP) $(LANE_LEF) $(LANE_SLOW_LIB) constraints/$(TOP)_func.sdc,top,$(TOP_LAYOUT_ENV)))
-$(eval $(call stage,$(TOP),2_scan_swap,flow/common/scan_swap.tcl,$(TOP_RESULTS)/1_floorplan.odb,top,$(TOP_LAYOUT_ENV)))
-$(eval $(call stage,$(TOP),3_tapcell,flow/common/tapcell.tcl,$(TOP_RESULTS)/2_scan_swap.odb,top,$(TOP_LAYOUT_ENV)))
-$(eval $(call stage,$(TOP),4_pdn,flow/top/pdn.tcl,$(TOP_RESULTS)/3_tapcell.odb,top,$(TOP_LAYOUT_ENV)))
-$(eval $(call stage,$(TOP),5_place,flow/top/place.tcl,$(TOP_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/place_checks.tcl flow/common/scan_stitch.tcl,top,$(TOP_LAYOUT_ENV)))
 
 # Lane clock tree, routing and final views, repaired at the slow and fast corners
 LANE_REPAIR_ENV := $(LANE_LAYOUT_ENV) CORNERS="slow fast"
@@ -180,15 +180,62 @@ $(LANE_RESULTS)/$(LANE)_%.lib: $(call sources,flow/common/timing_view.tcl constr
 	$(call layout,flow/common/timing_view.tcl,$(LANE),$(LANE_RESULTS)/logs/timing_view_$*.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$*)
 
 LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
+LANE_FINAL_LEF := $(LANE_FINAL)/$(LANE).lef
+LANE_FINAL_VIEWS := $(LANE_FINAL_LEF) $(foreach corner,slow typical fast,$(LANE_FINAL)/$(LANE)_$(corner).lib)
 
-# Top clock tree, routing and final views, repaired at the slow and fast
-# corners against the lanes' views
+# Release 1.2, the start of the top's functional ECO, rebuilt whole (lane
+# and top) by that release's own Makefile and scripts, fetched through git
+RELEASE_1P2 := cbee9196993c2fb032d33890485a15249d1886d5
+START := $(BUILD)/start
+START_SOURCE := $(START)/source
+START_BUILD := $(abspath $(START))/build
+START_TOP := $(START)/build/$(TOP)
+START_LANE := $(START)/build/$(LANE)
+
+$(START_SOURCE)/Makefile:
+	@rm -rf $(START_SOURCE)
+	@mkdir -p $(START_SOURCE)
+	git archive $(RELEASE_1P2) | tar -x -C $(START_SOURCE)
+
+$(START_TOP)/final.odb: $(START_SOURCE)/Makefile
+	$(MAKE) -C $(START_SOURCE) BUILD=$(START_BUILD) THREADS=$(THREADS) top
+
+start: $(START_TOP)/final.odb
+
+# Top functional ECO on the start's routed database: the changed cones of
+# the new synthesis are copied in, placed beside their loads and routed,
+# then the post-route repair and the final views follow as in the flow
 TOP_REPAIR_ENV := $(TOP_LAYOUT_ENV) CORNERS="slow fast"
-$(eval $(call stage,$(TOP),6_cts,flow/top/cts.tcl,$(TOP_RESULTS)/5_place.odb flow/common/report.tcl flow/common/scan_stitch.tcl,top,$(TOP_REPAIR_ENV)))
-$(eval $(call stage,$(TOP),7_groute,flow/top/groute.tcl,$(TOP_RESULTS)/6_cts.odb,top,$(TOP_REPAIR_ENV)))
-$(eval $(call stage,$(TOP),8_droute,flow/top/droute.tcl,$(TOP_RESULTS)/7_groute.odb flow/common/leakage.tcl,top,$(TOP_REPAIR_ENV)))
+ECO_LIBERTY := $(LIB_SLOW) $(LANE_SLOW_LIB)
+$(TOP_RESULTS)/8_droute.odb: $(call sources,flow/top/function_eco.tcl scripts/eco_patch.py flow/top/settings.tcl \
+  flow/common/setup.tcl flow/common/report.tcl tools/layout_hooks.tcl flow/grade.mk) $(START_TOP)/final.odb $(SYNTH_TOP)
+	$(call layout,flow/top/function_eco.tcl,$(TOP),$(TOP_RESULTS)/logs/function_eco.log,\
+	  $(TOP_REPAIR_ENV) START_ODB=$(START_TOP)/final.odb NEW_NETLIST=$(SYNTH_TOP) LIBERTY="$(ECO_LIBERTY)")
+	@grep "^function eco: [0-9]" $(TOP_RESULTS)/logs/function_eco.log
+
 $(eval $(call stage,$(TOP),9_eco,flow/common/eco.tcl,$(TOP_RESULTS)/8_droute.odb flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
-$(eval $(call stage,$(TOP),final,flow/top/final.tcl,$(TOP_RESULTS)/9_eco.odb $(LANE_RESULTS)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
+$(eval $(call stage,$(TOP),final,flow/top/final.tcl,$(TOP_RESULTS)/9_eco.odb $(LANE_FINAL)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(TOP_REPAIR_ENV)))
+
+# The top built whole from the new RTL with the same flow, in a folder of
+# its own: the fallback where the ECO cannot close
+REBUILD := $(TOP)_rebuild
+REBUILD_RESULTS := $(BUILD)/$(REBUILD)
+REBUILD_ENV := DESIGN=$(TOP) RESULTS=$(REBUILD_RESULTS) REPORTS=$(REBUILD_RESULTS)/reports \
+  NETLIST=$(SYNTH_TOP) SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PERIOD=$(FLOW_PERIOD) \
+  LANE_LEF=$(LANE_FINAL_LEF) LANE_LIB=$(LANE_SLOW_LIB) LANE_GDS=$(LANE_FINAL)/final.gds
+REBUILD_REPAIR_ENV := $(REBUILD_ENV) CORNERS="slow fast"
+$(eval $(call stage,$(REBUILD),1_floorplan,flow/top/floorplan.tcl,$(SYNTH_TOP) $(LANE_FINAL_LEF) $(LANE_SLOW_LIB) constraints/$(TOP)_func.sdc,top,$(REBUILD_ENV)))
+$(eval $(call stage,$(REBUILD),2_scan_swap,flow/common/scan_swap.tcl,$(REBUILD_RESULTS)/1_floorplan.odb,top,$(REBUILD_ENV)))
+$(eval $(call stage,$(REBUILD),3_tapcell,flow/common/tapcell.tcl,$(REBUILD_RESULTS)/2_scan_swap.odb,top,$(REBUILD_ENV)))
+$(eval $(call stage,$(REBUILD),4_pdn,flow/top/pdn.tcl,$(REBUILD_RESULTS)/3_tapcell.odb,top,$(REBUILD_ENV)))
+$(eval $(call stage,$(REBUILD),5_place,flow/top/place.tcl,$(REBUILD_RESULTS)/4_pdn.odb flow/common/place.tcl flow/common/place_checks.tcl flow/common/scan_stitch.tcl,top,$(REBUILD_ENV)))
+$(eval $(call stage,$(REBUILD),6_cts,flow/top/cts.tcl,$(REBUILD_RESULTS)/5_place.odb flow/common/report.tcl flow/common/scan_stitch.tcl,top,$(REBUILD_REPAIR_ENV)))
+$(eval $(call stage,$(REBUILD),7_groute,flow/top/groute.tcl,$(REBUILD_RESULTS)/6_cts.odb,top,$(REBUILD_REPAIR_ENV)))
+$(eval $(call stage,$(REBUILD),8_droute,flow/top/droute.tcl,$(REBUILD_RESULTS)/7_groute.odb flow/common/leakage.tcl,top,$(REBUILD_REPAIR_ENV)))
+$(eval $(call stage,$(REBUILD),9_eco,flow/common/eco.tcl,$(REBUILD_RESULTS)/8_droute.odb flow/common/report.tcl,top,$(REBUILD_REPAIR_ENV)))
+$(eval $(call stage,$(REBUILD),final,flow/top/final.tcl,$(REBUILD_RESULTS)/9_eco.odb $(LANE_FINAL)/final.gds flow/common/gds_merge.py flow/common/report.tcl,top,$(REBUILD_REPAIR_ENV)))
+top-rebuild: lane
+	$(MAKE) $(REBUILD_RESULTS)/final.odb
 
 # Top hand-off views from the final database: the abstract, and one timing
 # view a corner, each written in a session of its own from the constraints
@@ -197,7 +244,7 @@ TOP_LEF := $(TOP_RESULTS)/$(TOP).lef
 $(TOP_LEF): $(call sources,flow/top/abstract.tcl) $(TOP_RESULTS)/final.odb
 	$(call layout,flow/top/abstract.tcl,$(TOP),$(TOP_RESULTS)/logs/abstract.log,$(TOP_LAYOUT_ENV))
 
-$(TOP_RESULTS)/$(TOP)_%.lib: $(call sources,flow/common/timing_view.tcl constraints/$(TOP)_func.sdc) $(TOP_RESULTS)/final.odb $(LANE_VIEWS)
+$(TOP_RESULTS)/$(TOP)_%.lib: $(call sources,flow/common/timing_view.tcl constraints/$(TOP)_func.sdc) $(TOP_RESULTS)/final.odb $(LANE_FINAL_VIEWS)
 	$(call layout,flow/common/timing_view.tcl,$(TOP),$(TOP_RESULTS)/logs/timing_view_$*.log,$(TOP_LAYOUT_ENV) VIEW_STAGE=final CORNER=$*)
 
 TOP_VIEWS := $(TOP_LEF) $(foreach corner,slow typical fast,$(TOP_RESULTS)/$(TOP)_$(corner).lib)
@@ -208,17 +255,14 @@ place-lane: $(LANE_RESULTS)/5_place.odb
 abstract-lane: $(LANE_LEF)
 lane-views: $(LANE_VIEWS)
 eco-lane: $(LANE_RESULTS)/9_eco.odb
-lane: $(LANE_RESULTS)/final.odb
+# This checkout's own lane to GDS, from the same sources as release 1.2's
+lane-flow: $(LANE_RESULTS)/final.odb
 	$(MAKE) lane-views VIEW_STAGE=final
-floorplan-top: $(TOP_RESULTS)/1_floorplan.odb
-place-top: $(TOP_RESULTS)/5_place.odb
-cts-top: $(TOP_RESULTS)/6_cts.odb
-groute-top: $(TOP_RESULTS)/7_groute.odb
-droute-top: $(TOP_RESULTS)/8_droute.odb
+# The lane of the release: release 1.2's, built with the start
+lane: $(START_TOP)/final.odb
+function-eco: $(TOP_RESULTS)/8_droute.odb
 eco-top: $(TOP_RESULTS)/9_eco.odb
-# The top is built against the final lane's views, so the lane comes first
-top: lane
-	$(MAKE) $(TOP_RESULTS)/final.odb
+top: $(TOP_RESULTS)/final.odb
 
 # Hand-off views of both levels from their final databases: GDS, abstract,
 # Liberty for each corner, netlist, parasitics for each corner and the
@@ -226,28 +270,29 @@ top: lane
 # extraction rules have one corner, so the three SPEF files are equal.
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_sdc,LEVEL,MODE,ENVIRONMENT,GRADE,PERIOD): the 1.0 GHz grade's
+# $(call handoff_sdc,LEVEL,MODE,ENVIRONMENT,GRADE,PERIOD,RESULTS): the 1.0 GHz grade's
 # constraints as LEVEL_MODE.sdc, the others' as LEVEL_MODE_GRADE.sdc
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)$(if $(filter 1p0ghz,$(4)),,_$(4)).sdc: $(call sources,flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc) $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1)_$(2)$(if $(filter 1p0ghz,$(4)),,_$(4)).sdc: $(call sources,flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc) $(6)/final.odb
 	@mkdir -p $$(dir $$@)
-	$$(call layout,flow/common/handoff_sdc.tcl,$(1),$(BUILD)/$(1)/logs/handoff_$(2)_$(4).log,$(3) PERIOD=$(5) MODE_SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@)
+	$$(call layout,flow/common/handoff_sdc.tcl,$(1),$(6)/logs/handoff_$(2)_$(4).log,$(3) PERIOD=$(5) MODE_SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@)
 HANDOFF_SDC += $(HANDOFF)/$(1)/$(1)_$(2)$(if $(filter 1p0ghz,$(4)),,_$(4)).sdc
 endef
 HANDOFF_SDC :=
 $(foreach grade,$(GRADES),$(foreach mode,func shift,\
-  $(eval $(call handoff_sdc,$(LANE),$(mode),$(LANE_LAYOUT_ENV),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))\
-  $(eval $(call handoff_sdc,$(TOP),$(mode),$(TOP_LAYOUT_ENV),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))))
+  $(eval $(call handoff_sdc,$(LANE),$(mode),$(LANE_FINAL_ENV),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade))),$(LANE_FINAL)))\
+  $(eval $(call handoff_sdc,$(TOP),$(mode),$(TOP_LAYOUT_ENV),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade))),$(TOP_RESULTS)))))
 
-handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC)
-	@for level in $(LANE) $(TOP); do \
+handoff: $(LANE_FINAL_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC)
+	@for entry in $(LANE):$(LANE_FINAL) $(TOP):$(TOP_RESULTS); do \
+	  level=$${entry%%:*}; results=$${entry#*:}; \
 	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/final.gds $$out/$$level.gds; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/final.v $$out/; \
+	  cp $$results/final.gds $$out/$$level.gds; \
+	  cp $$results/$$level.lef $$results/final.v $$out/; \
 	  mv $$out/final.v $$out/$$level.v; \
 	  for corner in slow typical fast; do \
-	    cp $(BUILD)/$$level/$${level}_$$corner.lib $$out/; \
-	    cp $(BUILD)/$$level/final.spef $$out/$${level}_$$corner.spef; \
+	    cp $$results/$${level}_$$corner.lib $$out/; \
+	    cp $$results/final.spef $$out/$${level}_$$corner.spef; \
 	  done; \
 	  echo "hand-off views of $$level in $$out:"; ls $$out | sed 's/^/  /'; \
 	done
@@ -256,10 +301,10 @@ handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC)
 $(TOP_RESULTS)/reports/clock.rpt: $(call sources,flow/common/clock_report.tcl) $(TOP_RESULTS)/final.odb
 	$(call layout,flow/common/clock_report.tcl,$(TOP),$(TOP_RESULTS)/logs/clock_report.log,$(TOP_REPAIR_ENV) CLOCK_STAGE=final)
 
-$(LANE_RESULTS)/reports/clock.rpt: $(call sources,flow/common/clock_report.tcl) $(LANE_RESULTS)/final.odb
-	$(call layout,flow/common/clock_report.tcl,$(LANE),$(LANE_RESULTS)/logs/clock_report.log,$(LANE_REPAIR_ENV) CLOCK_STAGE=final)
+$(LANE_FINAL)/reports/clock.rpt: $(call sources,flow/common/clock_report.tcl) $(LANE_FINAL)/final.odb
+	$(call layout,flow/common/clock_report.tcl,$(LANE),$(LANE_FINAL)/logs/clock_report.log,$(LANE_FINAL_ENV) CORNERS="slow fast" CLOCK_STAGE=final)
 
-clock-report: $(LANE_RESULTS)/reports/clock.rpt $(TOP_RESULTS)/reports/clock.rpt
+clock-report: $(LANE_FINAL)/reports/clock.rpt $(TOP_RESULTS)/reports/clock.rpt
 
 # $(call picture,DEF,IMAGE,LOG,ENVIRONMENT)
 define picture
@@ -268,13 +313,13 @@ define picture
 	  flow/common/picture.tcl > $(3) 2>&1 || { tail -20 $(3); false; }
 endef
 
-$(LANE_RESULTS)/final.png: $(LANE_RESULTS)/final.def $(call sources,flow/common/picture.tcl)
-	$(call picture,$<,$@,$(LANE_RESULTS)/logs/picture.log,$(LANE_LAYOUT_ENV))
+$(LANE_FINAL)/final.png: $(LANE_FINAL)/final.def $(call sources,flow/common/picture.tcl)
+	$(call picture,$<,$@,$(LANE_FINAL)/logs/picture.log,$(LANE_FINAL_ENV))
 
 $(TOP_RESULTS)/final.png: $(TOP_RESULTS)/final.def $(call sources,flow/common/picture.tcl)
 	$(call picture,$<,$@,$(TOP_RESULTS)/logs/picture.log,$(TOP_LAYOUT_ENV))
 
-pictures: $(LANE_RESULTS)/final.png $(TOP_RESULTS)/final.png
+pictures: $(LANE_FINAL)/final.png $(TOP_RESULTS)/final.png
 
 # IR drop maps of both rails at both levels and grades, from the pin
 # voltages of the last whole sign-off runs (TT, 0.70 V); the 1.1 GHz grade's
@@ -290,11 +335,12 @@ ir-maps:
 
 # Flat timing of the top with the lanes' netlists, one corner and mode a
 # session, at each grade (flow/grade.mk) in a folder of its own
-flat-timing: $(TOP_RESULTS)/final.odb $(LANE_RESULTS)/final.odb $(call sources,scripts/flat_timing.tcl)
+flat-timing: $(TOP_RESULTS)/final.odb $(LANE_FINAL)/final.odb $(call sources,scripts/flat_timing.tcl)
 	@for grade in $(GRADES); do name=$${grade%%:*}; period=$${grade##*:}; out=$(BUILD)/flat_timing/$$name; \
 	  mkdir -p $$out; \
 	  for corner in slow fast; do for mode in func shift; do \
 	    CORNER=$$corner MODE=$$mode PERIOD=$$period FLAT_OUT=$$out PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LANE_NETLIST=$(LANE_FINAL)/final.v LANE_SPEF=$(LANE_FINAL)/final.spef \
 	      sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $$out/$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $$out/$${mode}_$$corner.log; exit 1; }; \
 	    echo "$$name: $$(grep "^flat timing: $$mode" $$out/$${mode}_$$corner.log | tail -1)"; \
@@ -320,8 +366,11 @@ early-top: $(SYNTH_TOP) $(SRAM_POWER_VIEW)
 check-floorplan: $(LANE_RESULTS)/5_place.odb $(LANE_LEF)
 	tclsh scripts/check_floorplan.tcl $(LANE_RESULTS)
 
-check-floorplan-top: $(TOP_RESULTS)/5_place.odb $(LANE_LEF)
-	LANE_LEF=$(LANE_LEF) tclsh scripts/check_floorplan.tcl $(TOP_RESULTS)
+# Floorplan and scan targets of release 1.2's placed lane and top, whose
+# floorplan and chains the ECO keeps
+check-floorplan-top: $(START_TOP)/final.odb
+	tclsh scripts/check_floorplan.tcl $(LANE_FINAL)
+	LANE_LEF=$(LANE_FINAL_LEF) tclsh scripts/check_floorplan.tcl $(START_TOP)
 
 # One bench run in the four-state simulator
 TEST ?= workload
@@ -335,30 +384,56 @@ sim: $(CASES_STAMP)
 # first at each grade, since the top's levels check reads its report: the
 # 1.0 GHz grade's configurations are signoff/LEVEL.toml, the others'
 # signoff/LEVEL_GRADE.toml, each with its own output folder.
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 grade_config = signoff/$(1)$(if $(filter 1p0ghz,$(2)),,_$(2))
-SIGNOFF_STEPS := \
-  $(foreach grade,$(GRADES),$(foreach level,$(LANE) $(TOP),\
-    "signoff run $(call grade_config,$(level),$(firstword $(subst :, ,$(grade)))).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(call grade_config,$(level),$(firstword $(subst :, ,$(grade))))")) \
-  "scripts/scan_shift.py --top $(LANE) $(LANE_RESULTS)/final.v" \
-  "scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_RESULTS)/final.v" \
-  "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
-  "LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
-  "EXPECT_FAIL=1 SRAM_MODEL=sim/fakeram_256x64_stuck.sv LANE_NETLIST=$(LANE_RESULTS)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
-  "scripts/shares.py $(LANE_RESULTS)/final.v" \
-  "scripts/shares.py $(TOP_RESULTS)/final.v" \
-  $(foreach grade,$(GRADES),"PERIOD=$(lastword $(subst :, ,$(grade))) POWER_DIR=$(BUILD)/power/$(firstword $(subst :, ,$(grade))) scripts/power_ratios.sh") \
-  "python3 model/wordlength.py"
+signoff_run = "signoff run $(call grade_config,$(1),$(firstword $(subst :, ,$(2)))).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(call grade_config,$(1),$(firstword $(subst :, ,$(2))))"
 
-# Run every step even when one fails, and fail at the end with the list
-signoff: lane top top-views handoff check-floorplan check-floorplan-top flat-timing clock-report pictures \
+# The start's own sign-off timing and wiring at each grade, for the check
+# that it equals release 1.2's
+start_run = "signoff run $(call grade_config,$(TOP),$(firstword $(subst :, ,$(1)))).toml -D top_results=$(START_TOP) --only timing,placement,routing -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-start/$(firstword $(subst :, ,$(1)))"
+
+# Sign-off steps in two waves. The lane's runs, the start's and the light
+# checks go first, then the top's runs, which read the lane's reports,
+# beside the gate-level simulations and the power ratios. The steps of a
+# wave run side by side: a top run takes up to 14 GB and the power ratios
+# up to 10 GB of the machine's 47.
+SIGNOFF_WAVE_1 := \
+  $(foreach grade,$(GRADES),$(call signoff_run,$(LANE),$(grade)) $(call start_run,$(grade))) \
+  "scripts/scan_shift.py --top $(LANE) $(LANE_FINAL)/final.v" \
+  "scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_FINAL)/final.v" \
+  "scripts/shares.py $(LANE_FINAL)/final.v" \
+  "scripts/shares.py $(TOP_RESULTS)/final.v" \
+  "python3 model/wordlength.py"
+SIGNOFF_WAVE_2 := \
+  $(foreach grade,$(GRADES),$(call signoff_run,$(TOP),$(grade))) \
+  "LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
+  "LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh \
+    && EXPECT_FAIL=1 SRAM_MODEL=sim/fakeram_256x64_stuck.sv LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
+  "$(foreach grade,$(GRADES),PERIOD=$(lastword $(subst :, ,$(grade))) POWER_DIR=$(BUILD)/power/$(firstword $(subst :, ,$(grade))) LANE_NETLIST=$(LANE_FINAL)/final.v LANE_SPEF=$(LANE_FINAL)/final.spef scripts/power_ratios.sh &&) true"
+SIGNOFF_WAVE_3 := \
+  "scripts/start_check.py $(RELEASE_1P2) $(foreach grade,$(GRADES),$(firstword $(subst :, ,$(grade))):$(BUILD)/signoff-start/$(firstword $(subst :, ,$(grade)))/report.json)"
+
+# Run every step even when one fails, each with its own log, and fail at
+# the end with the list
+STEP_LOGS := $(BUILD)/signoff-steps
+signoff: lane top top-views handoff check-floorplan-top flat-timing clock-report pictures \
   $(CASES_STAMP) $(SRAM_POWER_VIEW)
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  bash -o pipefail -c "$$step" || failed="$$failed\n  $$step"; \
+	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); failed=""; number=0; \
+	for wave in 1 2 3; do \
+	  case $$wave in 1) steps=($(SIGNOFF_WAVE_1));; 2) steps=($(SIGNOFF_WAVE_2));; 3) steps=($(SIGNOFF_WAVE_3));; esac; \
+	  pids=(); logs=(); \
+	  for step in "$${steps[@]}"; do \
+	    number=$$((number + 1)); log=$(STEP_LOGS)/$$number.log; \
+	    echo "== wave $$wave, step $$number (log $$log): $$step"; \
+	    bash -o pipefail -c "$$step" > $$log 2>&1 & pids+=($$!); logs+=("$$step"); \
+	  done; \
+	  for index in "$${!pids[@]}"; do \
+	    if wait $${pids[$$index]}; then echo "passed: $${logs[$$index]}"; \
+	    else echo "FAILED: $${logs[$$index]}"; failed="$$failed\n  $${logs[$$index]}"; fi; \
+	  done; \
 	done; \
+	tail -n 3 $(STEP_LOGS)/*.log; \
 	if [ -n "$$failed" ]; then echo -e "signoff steps that failed:$$failed"; exit 1; fi; \
 	echo "signoff steps: all passed"
 
