@@ -7,8 +7,21 @@ design = "designs/runoff.json"
 
 [files]
 synth = "build/synth/runoff/runoff.v"
-def = "build/runoff/final.def"
-gds = "build/runoff/final.gds"
+def = "$top_results/final.def"
+gds = "$top_results/final.gds"
+
+# The top's results: the ECO's, or with -D top_results=build/start/build/runoff
+# the start's, whose timing and wiring must equal release 1.2's
+[vars]
+top_results = "build/runoff"
+
+# The top is release 1.2's routed database with a functional ECO
+# (flow/top/function_eco.tcl). Only the patch's cells may differ.
+[frozen]
+start = "build/start/build/runoff/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "cells of the functional ECO"
 
 [[mode]]
 name = "func"
@@ -30,9 +43,9 @@ lib = "build/sram/fakeram_256x64.lib"
 
 [[macro]]
 name = "runoff_lane"
-lef = "build/runoff_lane/runoff_lane.lef"
-gds = "build/runoff_lane/final.gds"
-lib = { slow = "build/runoff_lane/runoff_lane_slow.lib", typical = "build/runoff_lane/runoff_lane_typical.lib", fast = "build/runoff_lane/runoff_lane_fast.lib" }
+lef = "build/start/build/runoff_lane/runoff_lane.lef"
+gds = "build/start/build/runoff_lane/final.gds"
+lib = { slow = "build/start/build/runoff_lane/runoff_lane_slow.lib", typical = "build/start/build/runoff_lane/runoff_lane_typical.lib", fast = "build/start/build/runoff_lane/runoff_lane_fast.lib" }
 # the lane's sign-off run at this grade
 report = "build/signoff/runoff_lane_1p1ghz/report.json"
 
