@@ -185,9 +185,9 @@ t, s, the additive scale k and the lane enable mask, and the others hold the
 TOF weights. A packet applies from the next view that starts after it, and a
 malformed packet is dropped whole. Prompts and ratios follow the order ray,
 bin, enabled lane, 2,048 per enabled lane and view, and ``rat_tlast`` marks
-a view's last ratio. The block holds up to 2,048 prompt entries, so your
-prompt source may run a full four-lane view ahead. The two input sources
-must not wait on each other.
+a view's last ratio. The block holds 2,048 prompt entries, so your prompt
+source may run a whole one-lane view, or 32 rays of a four-lane view, ahead.
+The two input sources must not wait on each other.
 
 The fields and their limits are in Runoff-OSEM interface, Configuration
 packets. Beat layout and ordering are in its sections Image stream and Prompt

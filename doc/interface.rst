@@ -110,8 +110,13 @@ its view and lane, is P / (B + A·2^k) rounded to nearest even, or +0.0 when P
 or B + A·2^k is zero.
 
 The block starts a view's ratios only when their prompt entries have arrived.
-It can hold 2,048 entries, so the prompt source may run up to a full
-four-lane view ahead of the ratios.
+It holds 2,048 entries, which is a whole view with one lane enabled, half a
+view with two and 32 rays of a view with four, so the prompt source may run
+that far ahead of the ratios. ``prm_tready`` before edge E follows the
+entries taken up to edge E - 3. It is 1 only while at most 2,045 of them are
+held, so at most three more are taken at edges E - 2 to E. After reset, with
+no image beats, exactly 2,048 entries are taken, and ``prm_tready`` then
+stays 0 until ratios are made.
 
 Reset
 -----

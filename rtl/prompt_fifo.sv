@@ -1,7 +1,7 @@
 // Prompt FIFO
 
 module prompt_fifo #(
-  parameter int READY_SLACK = 4
+  parameter int READY_SLACK = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -217,6 +217,9 @@ module prompt_fifo #(
     .gclk       (control_clk)
   );
 
+  // Admit entries while the count leaves room for three more. The count sees
+  // a port transfer one edge late and prm_tready follows in_ready one edge
+  // later, so three transfers can follow the count that in_ready reads.
   assign stored_next = stored + 12'(in_valid) - 12'(out_pop);
 
   always_ff @(posedge control_clk) begin

@@ -218,8 +218,7 @@ module runoff
     .mbist_fail (mbist_fail)
   );
 
-  // Register the prompt port. The FIFO keeps room for the entries that
-  // arrive in the two cycles after its ready falls.
+  // register the prompt port
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       prm_tready <= 1'b0;
