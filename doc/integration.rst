@@ -106,6 +106,9 @@ or output delay taken from the clock of the register that arrives nearest
 that mean, with a maximum equal to the budget and a minimum of 0. Every
 input is captured in a register beside its pin, every output is driven from
 one, and sign-off holds those port registers within 30 ps of the mean.
+``img_tready``, ``prm_tready`` and ``rat_tvalid`` also pass through an AND
+with the reset synchronizer's output, which closes them when ``rst_n``
+falls.
 
 ============================================================  ========  ========  =========
 Pins                                                          func      shift     Direction
@@ -154,11 +157,13 @@ only ones with an asynchronous reset. The rest of the block resets
 synchronously, and the lanes take their reset from a top register one edge
 later.
 
-1. When ``rst_n`` falls, every clock gate opens and every view, packet,
-   prompt and ratio in flight is discarded. The handshake outputs are
-   registered, so a transfer can still complete at the first edge after the
-   fall. From the second edge on, ``img_tready``, ``prm_tready`` and
-   ``rat_tvalid`` are 0.
+1. When ``rst_n`` falls, every clock gate opens, every view, packet,
+   prompt and ratio in flight is discarded, and ``img_tready``,
+   ``prm_tready`` and ``rat_tvalid`` fall. The constraints bound ``rst_n``
+   to the synchronizer by one clock period and the synchronizer to these
+   pins, output budget included, by the next, so a transfer can complete
+   only at an edge less than two periods after ``rst_n`` falls, and that
+   transfer is lost.
 2. The settings return to their reset values (t = s = 0, every weight 0,
    k = 0, all four lanes enabled) and ``mbist_done`` and ``mbist_fail`` are
    cleared.

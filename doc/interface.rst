@@ -38,10 +38,12 @@ Port               Dir    Width  Use
 =================  =====  =====  =================================================
 
 Every input is captured in a register beside its pin and every output is
-driven from one. The three streams follow AXI4-Stream: a transfer happens on
-an edge where valid and ready are both 1, and a valid beat is held until it is
-taken. The image and prompt sources must be independent of each other, because
-the block may hold either back while it waits for the other.
+driven from one, except ``img_tready``, ``prm_tready`` and ``rat_tvalid``.
+Each of these is the AND of its own register and the reset synchronizer's
+output (see Reset). The three streams follow AXI4-Stream: a transfer happens
+on an edge where valid and ready are both 1, and a valid beat is held until it
+is taken. The image and prompt sources must be independent of each other,
+because the block may hold either back while it waits for the other.
 
 Image stream
 ------------
@@ -124,11 +126,22 @@ Reset
 While ``rst_n`` is low and for at least four cycles after it is seen high
 (after two synchronizer stages), the block is in reset. In reset,
 ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are 0, so no port accepts or
-gives a transfer, and every clock gate is open. A reset discards every view,
-packet, prompt and ratio in flight and returns the settings to their reset
-values. The memory test's done and fail flags are cleared. A beat that waits
-on ``img_tvalid`` or ``prm_tvalid`` when reset ends is taken on the first edge
-at which ``tready`` is 1.
+gives a transfer, and every clock gate is open. The three outputs fall as soon
+as ``rst_n`` falls, whatever the phase of the fall within the clock period, so
+no transfer happens at an edge at which ``rst_n`` is low.
+
+In silicon the three outputs follow ``rst_n`` after a delay. The constraints
+bound the path from ``rst_n`` to the reset synchronizer by one clock period,
+and the path from the synchronizer to each output, with the port's output
+budget, by the next period. You must therefore allow two clock periods
+(2,000 ps at 1.0 GHz, 1,818 ps at 1.1 GHz). An edge at least that long after
+``rst_n`` falls at the pin sees all three outputs at 0. At an earlier edge a
+transfer may still complete, and the reset discards it with the rest.
+
+A reset discards every view, packet, prompt and ratio in flight and returns
+the settings to their reset values. The memory test's done and fail flags are
+cleared. A beat that waits on ``img_tvalid`` or ``prm_tvalid`` when reset ends
+is taken on the first edge at which ``tready`` is 1.
 
 The block has one clock domain, so there is no reset of a domain alone.
 
@@ -246,7 +259,10 @@ Back-pressure on the ratio port         The ratio pipeline stops taking bins, th
                                         merge fills, the read sides stop, the
                                         rings fill and ``img_tready`` falls.
                                         Nothing is lost.
-A stream transfer during reset          None is accepted or given.
+A stream transfer during reset          None is accepted or given at an edge
+                                        at which ``rst_n`` is low. In silicon
+                                        this holds from two clock periods
+                                        after its fall (see Reset).
 ``mbist_start`` during traffic          Ignored; traffic goes on unchanged.
 Traffic after the memory test           Not accepted until the next reset.
 ======================================  =============================================

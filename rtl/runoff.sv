@@ -38,6 +38,9 @@ module runoff
   logic [LANES-1:0]            lane_rst_n;
 
   logic                        close;
+  logic                        image_ready;
+  logic                        prompt_ready;
+  logic                        ratio_valid;
   logic                        hold;
   logic                        cfg_beat_valid;
   logic [127:0]                cfg_beat_data;
@@ -133,7 +136,7 @@ module runoff
     .img_tvalid    (img_tvalid),
     .img_tuser     (img_tuser),
     .img_tlast     (img_tlast),
-    .img_tready    (img_tready),
+    .img_tready    (image_ready),
     .closed        (close),
     .hold          (hold),
     .cfg_beat_valid(cfg_beat_valid),
@@ -221,19 +224,19 @@ module runoff
   // register the prompt port
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      prm_tready <= 1'b0;
+      prompt_ready <= 1'b0;
       prompt_valid <= 1'b0;
       prompt_seen <= 1'b0;
     end else begin
-      prm_tready <= fifo_in_ready && !close;
-      prompt_valid <= prm_tvalid && prm_tready;
+      prompt_ready <= fifo_in_ready && !close;
+      prompt_valid <= prm_tvalid && prompt_ready;
       prompt_seen <= prm_tvalid;
     end
   end
 
   clock_gate u_prompt_gate (
     .clk        (clk),
-    .enable     ((prm_tvalid && prm_tready) || !rst_sync_n),
+    .enable     ((prm_tvalid && prompt_ready) || !rst_sync_n),
     .test_enable(test_enable),
     .gclk       (prompt_clk)
   );
@@ -305,11 +308,18 @@ module runoff
     .in_last    (merge_out_last),
     .in_ready   (ratio_ready),
     .rat_tdata  (rat_tdata),
-    .rat_tvalid (rat_tvalid),
+    .rat_tvalid (ratio_valid),
     .rat_tlast  (rat_tlast),
     .rat_tready (rat_tready),
     .idle       (ratio_idle)
   );
+
+  // Close the handshakes as soon as rst_n falls. The synchronizer output is
+  // the only register that clears at once, since no scan flop of the kit has
+  // an asynchronous clear.
+  assign img_tready = image_ready && rst_sync_n;
+  assign prm_tready = prompt_ready && rst_sync_n;
+  assign rat_tvalid = ratio_valid && rst_sync_n;
 
   // instantiate one lane for each slice
   runoff_lane u_lane0 (
