@@ -315,8 +315,10 @@ draws 31.9 mW (``runs/hold_recovery.rst``), a third of the workload.
 Pin                Behaviour
 =================  =====================================================
 ``mbist_start``    asynchronous, taken through a two-stage synchronizer. A
-                   rising edge starts the test if the block is idle, and
-                   is otherwise ignored and not remembered.
+                   rising edge starts the test if the block is idle and
+                   ``img_tvalid`` and ``prm_tvalid`` stay 0 for three edges
+                   after the synchronizer takes it, and is otherwise
+                   ignored and not remembered.
 ``mbist_done``     rises at most 40 cycles after the test's 30,720 cycles,
                    counted from the rising edge of ``mbist_start``, and
                    holds until reset

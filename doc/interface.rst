@@ -148,10 +148,29 @@ The block has one clock domain, so there is no reset of a domain alone.
 Memory test
 -----------
 
-A rising edge on ``mbist_start`` (after a two-stage synchronizer) starts the
-memory test if the block is idle: no view, packet, prompt or ratio in flight
-and no transfer pending on a stream port. Otherwise the request is ignored and
-not remembered.
+A rising edge on ``mbist_start`` requests the memory test. Call R the first
+clock edge at which the two-stage synchronizer takes the new level. The
+request is taken when both of these hold:
+
+1. the block is idle, with no view, packet, prompt or ratio in flight, and
+2. ``img_tvalid`` and ``prm_tvalid`` are both 0 at edges R + 1, R + 2 and
+   R + 3.
+
+The test then starts at edge R + 3, at which no transfer happens because both
+valids are 0, and ``img_tready`` and ``prm_tready`` are 0 from edge R + 4 on.
+No transfer is therefore taken and then lost to the test. Otherwise the
+request is ignored and not remembered, and the traffic goes on unchanged, with
+no transfer lost or repeated. A valid held at 1 makes the block ignore the
+request, whether its ready is 1 or 0. For a stream that starts after the
+request and keeps its valid at 1:
+
+==========================  ==================================================
+First edge with valid at 1  Outcome
+==========================  ==================================================
+R + 3 or earlier            request ignored, the stream's transfers go on
+R + 4 or later              test runs from edge R + 3, and the stream's first
+                            beat is not taken until the next reset
+==========================  ==================================================
 
 The test runs March C- on SRAM n of every lane and, for n < 4, on prompt FIFO
 SRAM n of the top, for n = 0 to 11, 2,560 cycles each, 30,720 cycles in all.
@@ -263,6 +282,9 @@ A stream transfer during reset          None is accepted or given at an edge
                                         at which ``rst_n`` is low. In silicon
                                         this holds from two clock periods
                                         after its fall (see Reset).
-``mbist_start`` during traffic          Ignored; traffic goes on unchanged.
+``mbist_start`` during traffic          Ignored when a stream valid is 1 at
+                                        edge R + 1, R + 2 or R + 3 (see Memory
+                                        test), or when work is in flight. The
+                                        traffic goes on unchanged.
 Traffic after the memory test           Not accepted until the next reset.
 ======================================  =============================================

@@ -393,9 +393,11 @@ SRAM) on SRAM n of every lane and, for n < 4, on prompt FIFO SRAM n, for
 n = 0 to 11. The test takes 30,720 cycles (31 µs). Running all 52 at once would
 draw about 156 mW of SRAM power, against about 35 mW in the workload, which
 the IR analysis never sees. Each SRAM wrapper compares its own reads, and each
-lane returns one fail flag. The test is accepted only while the block is idle.
-It overwrites every memory, so the stream ports stay closed after it until the
-next reset.
+lane returns one fail flag. The test is accepted only while the block is idle
+and both stream valids have been 0 for the last two edges and are 0 at the
+accepting edge, after which both readies are 0. No transfer is therefore taken
+and then lost to the test. It overwrites every memory, so the stream ports stay
+closed after it until the next reset.
 
 Floorplan
 ---------

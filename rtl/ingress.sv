@@ -13,6 +13,7 @@ module ingress
   input  logic                         img_tlast,
   output logic                         img_tready,
   input  logic                         closed,
+  output logic                         valid_seen,
 
   input  logic                         hold,
   output logic                         cfg_beat_valid,
@@ -48,7 +49,6 @@ module ingress
   logic [1:0]                  count_next;
   logic                        push;
   logic                        pop;
-  logic                        valid_seen;
 
   logic                        head_valid;
   logic [127:0]                head_data;

@@ -9,6 +9,7 @@ module mbist
 
   input  logic                  request,
   input  logic                  idle,
+  input  logic                  quiet,
   output logic                  close,
 
   output logic [LANES:0]        test_en,
@@ -52,8 +53,10 @@ module mbist
   logic        descending;
   logic [LANES:0] fail_seen;
 
-  // accept a request only while the whole block is idle
-  assign accept = (state == IDLE) && request && idle;
+  // Accept a request only while the block is idle and the streams are quiet.
+  // idle reaches back two edges, so quiet covers the last edge and the
+  // accepting one, after which both readies are 0.
+  assign accept = (state == IDLE) && request && idle && quiet;
   assign close = accept || (state != IDLE);
   assign drain_end = (state == DRAIN) && (drain_count == 4'(DRAIN_CYCLES - 1));
 

@@ -41,6 +41,8 @@ module runoff
   logic                        image_ready;
   logic                        prompt_ready;
   logic                        ratio_valid;
+  logic                        image_seen;
+  logic                        streams_quiet;
   logic                        hold;
   logic                        cfg_beat_valid;
   logic [127:0]                cfg_beat_data;
@@ -138,6 +140,7 @@ module runoff
     .img_tlast     (img_tlast),
     .img_tready    (image_ready),
     .closed        (close),
+    .valid_seen    (image_seen),
     .hold          (hold),
     .cfg_beat_valid(cfg_beat_valid),
     .cfg_beat_data (cfg_beat_data),
@@ -201,6 +204,9 @@ module runoff
   assign units_idle = ingress_empty && decoder_idle && fifo_empty && merge_idle && ratio_idle
                    && !prompt_valid && !prompt_seen;
 
+  // keep the memory test off while a stream valid is 1 or was 1 an edge ago
+  assign streams_quiet = !img_tvalid && !prm_tvalid && !image_seen && !prompt_seen;
+
   // test every SRAM
   mbist u_mbist (
     .clk        (clk),
@@ -208,6 +214,7 @@ module runoff
     .test_enable(test_enable),
     .request    (mbist_request),
     .idle       (idle),
+    .quiet      (streams_quiet),
     .close      (close),
     .test_en    (test_en),
     .test_sel   (test_sel),
