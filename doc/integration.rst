@@ -184,7 +184,8 @@ Streams and configuration
 
 An image beat carries two neighbouring pixels of each of the four slices,
 and a view is 8,192 beats with ``img_tlast`` on the last. Views are framed by
-count, and ``prm_tlast`` is not read. A configuration packet is
+count: ``img_tlast`` is read only on configuration beats, so a misplaced one
+changes nothing, and ``prm_tlast`` is not read. A configuration packet is
 1 + ``TOF_TAPS`` beats (four) with ``img_tuser`` at 1. Its first beat holds
 t, s, the additive scale k and the lane enable mask, and the others hold the
 TOF weights. A packet applies from the next view that starts after it, and a

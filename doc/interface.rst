@@ -19,7 +19,8 @@ Port               Dir    Width  Use
 ``img_tvalid``     in     1
 ``img_tready``     out    1
 ``img_tuser``      in     1      1 on every configuration beat
-``img_tlast``      in     1      last beat of a view or of a packet
+``img_tlast``      in     1      last beat of a packet (not read on image
+                                 beats, views are framed by count)
 ``prm_tdata``      in     32     [15:0] prompt count, [31:16] additive term
 ``prm_tvalid``     in     1
 ``prm_tready``     out    1
@@ -58,9 +59,19 @@ Bits                Content
 ==================  ============================
 
 Beats run along a row (i = 0, 2, ..., 126), and rows run from j = 0 to 127, so
-a view is 8,192 beats with ``img_tuser`` = 0 and ``img_tlast`` on the last. An
-image beat starts a view when it is the first image beat after reset or after
-an image beat with ``img_tlast``.
+a view is 8,192 beats with ``img_tuser`` = 0, and the source sets ``img_tlast``
+on the last. The block frames views by count: the first image beat after reset
+starts a view, and so does every 8,192nd image beat after it. ``img_tlast`` is
+read only on configuration beats.
+
+A view whose ``img_tlast`` comes early, late or not at all is therefore taken
+like any other view, and so is the view after it. Their ratios are the ones
+that the same beats give with ``img_tlast`` in place, every later view is
+unaffected, and no reset is needed. A view with more or fewer than 8,192 image
+beats is a different fault, which the block cannot see: every later view then
+starts at the wrong beat and gives wrong ratios, although the block goes on
+taking beats and prompts and giving 2,048·n ratios for every 8,192 beats.
+The views come back into line at the next reset.
 
 Configuration packets
 ---------------------
@@ -282,6 +293,11 @@ A stream transfer during reset          None is accepted or given at an edge
                                         at which ``rst_n`` is low. In silicon
                                         this holds from two clock periods
                                         after its fall (see Reset).
+``img_tlast`` early, late or missing    Taken like any other view, and so are
+in a view                               the views after it. No reset is
+                                        needed. (A view of other than 8,192
+                                        image beats moves every later view
+                                        until the next reset.)
 ``mbist_start`` during traffic          Ignored when a stream valid is 1 at
                                         edge R + 1, R + 2 or R + 3 (see Memory
                                         test), or when work is in flight. The

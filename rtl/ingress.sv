@@ -56,6 +56,8 @@ module ingress
   logic                        head_last;
 
   logic                        expect_sov;
+  logic [12:0]                 view_beat;
+  logic                        beat_clk;
   logic [LANES-1:0]            current_mask;
   logic [LANES-1:0]            beat_mask;
   logic [LANES-1:0]            room;
@@ -136,6 +138,22 @@ module ingress
     end
   end
 
+  // Frame views by count and ignore img_tlast on image beats. The lanes count
+  // their own 8,192 beats a view, so a misplaced tlast must not move a start.
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (take_image || !rst_n),
+    .test_enable(test_enable),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n)
+      view_beat <= '0;
+    else
+      view_beat <= view_beat + 13'd1;
+  end
+
   // track view starts and the lanes taking part
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,7 +163,7 @@ module ingress
     end else begin
       room <= lane_room;
       if (take_image)
-        expect_sov <= head_last;
+        expect_sov <= &view_beat;
       if (view_start)
         current_mask <= view_mask;
     end
