@@ -106,9 +106,9 @@ or output delay taken from the clock of the register that arrives nearest
 that mean, with a maximum equal to the budget and a minimum of 0. Every
 input is captured in a register beside its pin, every output is driven from
 one, and sign-off holds those port registers within 30 ps of the mean.
-``img_tready``, ``prm_tready`` and ``rat_tvalid`` also pass through an AND
-with the reset synchronizer's output, which closes them when ``rst_n``
-falls.
+The registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are
+cleared asynchronously by the reset synchronizer's output, which closes them
+when ``rst_n`` falls.
 
 ============================================================  ========  ========  =========
 Pins                                                          func      shift     Direction
@@ -152,18 +152,19 @@ Reset
 ``rst_n`` is asynchronous and may fall at any time. It clears the reset
 synchronizer at once, and the block is released two synchronizer stages and
 four more cycles after ``rst_n`` is seen high, six edges in all. The clock
-must run through those edges. The six flops of the synchronizer are the
-only ones with an asynchronous reset. The rest of the block resets
+must run through those edges. The six flops of the synchronizer and the
+registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are the only
+ones with an asynchronous reset. The rest of the block resets
 synchronously, and the lanes take their reset from a top register one edge
 later.
 
 1. When ``rst_n`` falls, every clock gate opens, every view, packet,
    prompt and ratio in flight is discarded, and ``img_tready``,
    ``prm_tready`` and ``rat_tvalid`` fall. The constraints bound ``rst_n``
-   to the synchronizer by one clock period and the synchronizer to these
-   pins, output budget included, by the next, so a transfer can complete
-   only at an edge less than two periods after ``rst_n`` falls, and that
-   transfer is lost.
+   to the synchronizer by one clock period, and the recovery checks bound
+   the synchronizer's wires to the three registers' clear pins by the next,
+   so a transfer can complete only at an edge less than two periods after
+   ``rst_n`` falls, and that transfer is lost.
 2. The settings return to their reset values (t = s = 0, every weight 0,
    k = 0, all four lanes enabled) and ``mbist_done`` and ``mbist_fail`` are
    cleared.

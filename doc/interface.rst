@@ -39,11 +39,9 @@ Port               Dir    Width  Use
 =================  =====  =====  =================================================
 
 Every input is captured in a register beside its pin and every output is
-driven from one, except ``img_tready``, ``prm_tready`` and ``rat_tvalid``.
-Each of these is the AND of its own register and the reset synchronizer's
-output (see Reset). The three streams follow AXI4-Stream: a transfer happens
-on an edge where valid and ready are both 1, and a valid beat is held until it
-is taken. The image and prompt sources must be independent of each other,
+driven from one. The three streams follow AXI4-Stream: a transfer happens on
+an edge where valid and ready are both 1, and a valid beat is held until it is
+taken. The image and prompt sources must be independent of each other,
 because the block may hold either back while it waits for the other.
 
 Image stream
@@ -137,15 +135,17 @@ Reset
 While ``rst_n`` is low and for at least four cycles after it is seen high
 (after two synchronizer stages), the block is in reset. In reset,
 ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are 0, so no port accepts or
-gives a transfer, and every clock gate is open. The three outputs fall as soon
-as ``rst_n`` falls, whatever the phase of the fall within the clock period, so
-no transfer happens at an edge at which ``rst_n`` is low.
+gives a transfer, and every clock gate is open. The registers of the three
+outputs are cleared asynchronously by the reset synchronizer's output, which
+itself clears as soon as ``rst_n`` falls. The three outputs therefore fall
+whatever the phase of the fall within the clock period, and no transfer
+happens at an edge at which ``rst_n`` is low.
 
 In silicon the three outputs follow ``rst_n`` after a delay. The constraints
 bound the path from ``rst_n`` to the reset synchronizer by one clock period,
-and the path from the synchronizer to each output, with the port's output
-budget, by the next period. You must therefore allow two clock periods
-(2,000 ps at 1.0 GHz, 1,818 ps at 1.1 GHz). An edge at least that long after
+and the recovery checks of the three registers bound the wires from the
+synchronizer to their clear pins by the next. You must therefore allow two
+clock periods (2,000 ps at 1.0 GHz, 1,818 ps at 1.1 GHz). An edge at least that long after
 ``rst_n`` falls at the pin sees all three outputs at 0. At an earlier edge a
 transfer may still complete, and the reset discards it with the rest.
 

@@ -342,10 +342,12 @@ reaches each lane as a synchronous reset from a top register, because ASAP7
 scan flops have no asynchronous reset. While reset is asserted every clock
 gate is open, so the reset reaches flops whose gates were closed. Every
 ``*_tready`` and ``rat_tvalid`` are low, and every view in flight is discarded.
-``img_tready``, ``prm_tready`` and ``rat_tvalid`` are each the AND of a
-register and the synchronizer's output, which clears at once, so they fall
-with ``rst_n`` and no port takes a transfer at an edge at which ``rst_n`` is
-low.
+The registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are the
+exception: the synchronizer's output, which clears at once, clears them
+asynchronously, so they fall with ``rst_n`` and no port takes a transfer at
+an edge at which ``rst_n`` is low. The kit has no scan flop with a clear, so
+the layout keeps each of the three on its scan chain through a multiplexer
+in front of its data pin.
 
 Clock gates sit at the root of each lane side, on the SRAM clock of each lane
 and on register banks (coefficient sets, FIFO entries, ratio stages). The gate

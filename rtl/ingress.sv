@@ -125,7 +125,6 @@ module ingress
       count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      img_tready <= 1'b0;
       valid_seen <= 1'b0;
     end else begin
       count <= count_next;
@@ -133,9 +132,17 @@ module ingress
         write_pointer <= !write_pointer;
       if (pop)
         read_pointer <= !read_pointer;
-      img_tready <= (count_next != 2'd2) && !closed;
       valid_seen <= img_tvalid;
     end
+  end
+
+  // Clear the ready at once with the synchronized reset, so that no beat is
+  // taken at an edge while rst_n is low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      img_tready <= 1'b0;
+    else
+      img_tready <= (count_next != 2'd2) && !closed;
   end
 
   // Frame views by count and ignore img_tlast on image beats. The lanes count

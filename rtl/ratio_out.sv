@@ -118,13 +118,20 @@ module ratio_out #(
     .gclk       (port_clk)
   );
 
+  // Clear the valid at once with the synchronized reset, so that no ratio is
+  // given at an edge while rst_n is low
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n)
+      rat_tvalid <= 1'b0;
+    else
+      rat_tvalid <= head_valid;
+  end
+
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
-      rat_tvalid <= 1'b0;
       rat_tdata <= '0;
       rat_tlast <= 1'b0;
     end else begin
-      rat_tvalid <= head_valid;
       if (head_valid) begin
         rat_tdata <= head_entry[31:0];
         rat_tlast <= head_entry[32];

@@ -14,8 +14,7 @@ module reset_sync (
   logic              start_sync;
   logic              start_previous;
 
-  // Assert at once, release after two synchronizing stages and four more.
-  // These are the only asynchronous reset flops of the design.
+  // Assert at once, release after two synchronizing stages and four more
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       release_chain <= '0;

@@ -38,9 +38,6 @@ module runoff
   logic [LANES-1:0]            lane_rst_n;
 
   logic                        close;
-  logic                        image_ready;
-  logic                        prompt_ready;
-  logic                        ratio_valid;
   logic                        image_seen;
   logic                        streams_quiet;
   logic                        hold;
@@ -138,7 +135,7 @@ module runoff
     .img_tvalid    (img_tvalid),
     .img_tuser     (img_tuser),
     .img_tlast     (img_tlast),
-    .img_tready    (image_ready),
+    .img_tready    (img_tready),
     .closed        (close),
     .valid_seen    (image_seen),
     .hold          (hold),
@@ -231,19 +228,26 @@ module runoff
   // register the prompt port
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      prompt_ready <= 1'b0;
       prompt_valid <= 1'b0;
       prompt_seen <= 1'b0;
     end else begin
-      prompt_ready <= fifo_in_ready && !close;
-      prompt_valid <= prm_tvalid && prompt_ready;
+      prompt_valid <= prm_tvalid && prm_tready;
       prompt_seen <= prm_tvalid;
     end
   end
 
+  // Clear the ready at once with the synchronized reset, so that no prompt
+  // is taken at an edge while rst_n is low
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      prm_tready <= 1'b0;
+    else
+      prm_tready <= fifo_in_ready && !close;
+  end
+
   clock_gate u_prompt_gate (
     .clk        (clk),
-    .enable     ((prm_tvalid && prompt_ready) || !rst_sync_n),
+    .enable     ((prm_tvalid && prm_tready) || !rst_sync_n),
     .test_enable(test_enable),
     .gclk       (prompt_clk)
   );
@@ -315,18 +319,11 @@ module runoff
     .in_last    (merge_out_last),
     .in_ready   (ratio_ready),
     .rat_tdata  (rat_tdata),
-    .rat_tvalid (ratio_valid),
+    .rat_tvalid (rat_tvalid),
     .rat_tlast  (rat_tlast),
     .rat_tready (rat_tready),
     .idle       (ratio_idle)
   );
-
-  // Close the handshakes as soon as rst_n falls. The synchronizer output is
-  // the only register that clears at once, since no scan flop of the kit has
-  // an asynchronous clear.
-  assign img_tready = image_ready && rst_sync_n;
-  assign prm_tready = prompt_ready && rst_sync_n;
-  assign rat_tvalid = ratio_valid && rst_sync_n;
 
   // instantiate one lane for each slice
   runoff_lane u_lane0 (
