@@ -160,11 +160,10 @@ later.
 
 1. When ``rst_n`` falls, every clock gate opens, every view, packet,
    prompt and ratio in flight is discarded, and ``img_tready``,
-   ``prm_tready`` and ``rat_tvalid`` fall. The constraints bound ``rst_n``
-   to the synchronizer by one clock period, and the recovery checks bound
-   the synchronizer's wires to the three registers' clear pins by the next,
-   so a transfer can complete only at an edge less than two periods after
-   ``rst_n`` falls, and that transfer is lost.
+   ``prm_tready`` and ``rat_tvalid`` fall asynchronously. A transfer can
+   complete only at an edge less than three clock periods after ``rst_n``
+   falls (Runoff-OSEM interface, Reset), and that transfer is lost. The
+   sources and the sink must take the same reset as the block.
 2. The settings return to their reset values (t = s = 0, every weight 0,
    k = 0, all four lanes enabled) and ``mbist_done`` and ``mbist_fail`` are
    cleared.

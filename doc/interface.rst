@@ -123,11 +123,11 @@ or B + A·2^k is zero.
 The block starts a view's ratios only when their prompt entries have arrived.
 It holds 2,048 entries, which is a whole view with one lane enabled, half a
 view with two and 32 rays of a view with four, so the prompt source may run
-that far ahead of the ratios. ``prm_tready`` before edge E follows the
-entries taken up to edge E - 3. It is 1 only while at most 2,045 of them are
-held, so at most three more are taken at edges E - 2 to E. After reset, with
-no image beats, exactly 2,048 entries are taken, and ``prm_tready`` then
-stays 0 until ratios are made.
+that far ahead of the ratios. ``prm_tready`` is 1 after an edge only while
+the entries held, counting a prompt taken at that edge, are at most 2,047, so
+the next edge cannot take a 2,049th. After reset, with no image beats,
+exactly 2,048 entries are taken whatever the gaps between prompts, and
+``prm_tready`` then stays 0 until ratios are made.
 
 Reset
 -----
@@ -141,13 +141,19 @@ itself clears as soon as ``rst_n`` falls. The three outputs therefore fall
 whatever the phase of the fall within the clock period, and no transfer
 happens at an edge at which ``rst_n`` is low.
 
-In silicon the three outputs follow ``rst_n`` after a delay. The constraints
-bound the path from ``rst_n`` to the reset synchronizer by one clock period,
-and the recovery checks of the three registers bound the wires from the
-synchronizer to their clear pins by the next. You must therefore allow two
-clock periods (2,000 ps at 1.0 GHz, 1,818 ps at 1.1 GHz). An edge at least that long after
-``rst_n`` falls at the pin sees all three outputs at 0. At an earlier edge a
-transfer may still complete, and the reset discards it with the rest.
+In silicon the three outputs follow ``rst_n`` after a delay, which the
+constraints do not time: the fall passes through the synchronizer's clear,
+its reset wires and the clear of each register. The constraints bound the
+path from ``rst_n`` to the synchronizer by one clock period, and the recovery
+checks of the three registers bound those wires by the next, so the outputs
+reach the pins within two periods of the fall. With your own input budget
+(450, 400 or 500 ps) on top, you must allow three clock periods (3,000 ps at
+1.0 GHz, 2,727 ps at 1.1 GHz). An edge at least that long after ``rst_n``
+falls at the pin sees all three outputs at 0. At an earlier edge a transfer
+may still complete, and the reset discards it with the rest. The three
+outputs fall at a time set by ``rst_n``, not by ``clk``, so your image
+source, prompt source and ratio sink must take the same reset as the block,
+as AXI4-Stream expects.
 
 A reset discards every view, packet, prompt and ratio in flight and returns
 the settings to their reset values. The memory test's done and fail flags are
@@ -163,7 +169,9 @@ A rising edge on ``mbist_start`` requests the memory test. Call R the first
 clock edge at which the two-stage synchronizer takes the new level. The
 request is taken when both of these hold:
 
-1. the block is idle, with no view, packet, prompt or ratio in flight, and
+1. the block is idle after edge R + 1: every beat, packet and prompt taken at
+   edge R or earlier has been processed and its ratios given, and the last
+   ratio was taken at edge R + 1 or earlier, and
 2. ``img_tvalid`` and ``prm_tvalid`` are both 0 at edges R + 1, R + 2 and
    R + 3.
 
@@ -291,7 +299,7 @@ Back-pressure on the ratio port         The ratio pipeline stops taking bins, th
                                         Nothing is lost.
 A stream transfer during reset          None is accepted or given at an edge
                                         at which ``rst_n`` is low. In silicon
-                                        this holds from two clock periods
+                                        this holds from three clock periods
                                         after its fall (see Reset).
 ``img_tlast`` early, late or missing    Taken like any other view, and so are
 in a view                               the views after it. No reset is

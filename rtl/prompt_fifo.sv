@@ -1,14 +1,14 @@
 // Prompt FIFO
 
-module prompt_fifo #(
-  parameter int READY_SLACK = 3
-) (
+module prompt_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   output logic        in_ready,
+  output logic        in_room_two,
+  output logic        in_room_one,
   output logic        out_valid,
   output logic [31:0] out_data,
   input  logic        out_pop,
@@ -217,15 +217,17 @@ module prompt_fifo #(
     .gclk       (control_clk)
   );
 
-  // Admit entries while the count leaves room for three more. The count sees
-  // a port transfer one edge late and prm_tready follows in_ready one edge
-  // later, so three transfers can follow the count that in_ready reads.
+  // Flag room for three, two and one more entries. The count sees a port
+  // transfer one edge late, so the port takes the flag that matches the
+  // transfers the count has not seen yet.
   assign stored_next = stored + 12'(in_valid) - 12'(out_pop);
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       stored <= '0;
       in_ready <= 1'b0;
+      in_room_two <= 1'b0;
+      in_room_one <= 1'b0;
       empty <= 1'b1;
       pair_valid <= 1'b0;
       hold_wr <= 1'b0;
@@ -244,7 +246,9 @@ module prompt_fifo #(
     end else begin
       reset_tail <= 1'b0;
       stored <= stored_next;
-      in_ready <= stored_next <= 12'(ENTRIES - READY_SLACK);
+      in_ready <= stored_next <= 12'(ENTRIES - 3);
+      in_room_two <= stored_next <= 12'(ENTRIES - 2);
+      in_room_one <= stored_next <= 12'(ENTRIES - 1);
       empty <= stored_next == '0;
 
       // pair and hold entries

@@ -91,6 +91,10 @@ module runoff
   logic [31:0]                 prompt_data;
   logic                        prompt_seen;
   logic                        fifo_in_ready;
+  logic                        fifo_room_two;
+  logic                        fifo_room_one;
+  logic                        prompt_taken;
+  logic                        prompt_room;
   logic                        fifo_out_valid;
   logic [31:0]                 fifo_out_data;
   logic                        fifo_pop;
@@ -231,10 +235,18 @@ module runoff
       prompt_valid <= 1'b0;
       prompt_seen <= 1'b0;
     end else begin
-      prompt_valid <= prm_tvalid && prm_tready;
+      prompt_valid <= prompt_taken;
       prompt_seen <= prm_tvalid;
     end
   end
+
+  // Keep room for the prompts that the FIFO's count has not seen: the one
+  // in prompt_valid and the one taken at this edge. The count then fills to
+  // exactly 2,048 entries whatever the gaps between prompts.
+  assign prompt_taken = prm_tvalid && prm_tready;
+  assign prompt_room = (prompt_valid && prompt_taken) ? fifo_in_ready
+                     : (prompt_valid || prompt_taken) ? fifo_room_two
+                     : fifo_room_one;
 
   // Clear the ready at once with the synchronized reset, so that no prompt
   // is taken at an edge while rst_n is low
@@ -242,12 +254,12 @@ module runoff
     if (!rst_sync_n)
       prm_tready <= 1'b0;
     else
-      prm_tready <= fifo_in_ready && !close;
+      prm_tready <= prompt_room && !close;
   end
 
   clock_gate u_prompt_gate (
     .clk        (clk),
-    .enable     ((prm_tvalid && prm_tready) || !rst_sync_n),
+    .enable     (prompt_taken || !rst_sync_n),
     .test_enable(test_enable),
     .gclk       (prompt_clk)
   );
@@ -264,6 +276,8 @@ module runoff
     .in_valid   (prompt_valid),
     .in_data    (prompt_data),
     .in_ready   (fifo_in_ready),
+    .in_room_two(fifo_room_two),
+    .in_room_one(fifo_room_one),
     .out_valid  (fifo_out_valid),
     .out_data   (fifo_out_data),
     .out_pop    (fifo_pop),
