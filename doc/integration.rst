@@ -106,6 +106,9 @@ or output delay taken from the clock of the register that arrives nearest
 that mean, with a maximum equal to the budget and a minimum of 0. Every
 input is captured in a register beside its pin, every output is driven from
 one, and sign-off holds those port registers within 30 ps of the mean.
+The registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are
+cleared asynchronously by the reset synchronizer's output, which closes them
+when ``rst_n`` falls.
 
 ============================================================  ========  ========  =========
 Pins                                                          func      shift     Direction
@@ -149,16 +152,18 @@ Reset
 ``rst_n`` is asynchronous and may fall at any time. It clears the reset
 synchronizer at once, and the block is released two synchronizer stages and
 four more cycles after ``rst_n`` is seen high, six edges in all. The clock
-must run through those edges. The six flops of the synchronizer are the
-only ones with an asynchronous reset. The rest of the block resets
+must run through those edges. The six flops of the synchronizer and the
+registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are the only
+ones with an asynchronous reset. The rest of the block resets
 synchronously, and the lanes take their reset from a top register one edge
 later.
 
-1. When ``rst_n`` falls, every clock gate opens and every view, packet,
-   prompt and ratio in flight is discarded. The handshake outputs are
-   registered, so a transfer can still complete at the first edge after the
-   fall. From the second edge on, ``img_tready``, ``prm_tready`` and
-   ``rat_tvalid`` are 0.
+1. When ``rst_n`` falls, every clock gate opens, every view, packet,
+   prompt and ratio in flight is discarded, and ``img_tready``,
+   ``prm_tready`` and ``rat_tvalid`` fall asynchronously. A transfer can
+   complete only at an edge less than three clock periods after ``rst_n``
+   falls (Runoff-OSEM interface, Reset), and that transfer is lost. The
+   sources and the sink must take the same reset as the block.
 2. The settings return to their reset values (t = s = 0, every weight 0,
    k = 0, all four lanes enabled) and ``mbist_done`` and ``mbist_fail`` are
    cleared.
@@ -179,15 +184,16 @@ Streams and configuration
 
 An image beat carries two neighbouring pixels of each of the four slices,
 and a view is 8,192 beats with ``img_tlast`` on the last. Views are framed by
-count, and ``prm_tlast`` is not read. A configuration packet is
+count: ``img_tlast`` is read only on configuration beats, so a misplaced one
+changes nothing, and ``prm_tlast`` is not read. A configuration packet is
 1 + ``TOF_TAPS`` beats (four) with ``img_tuser`` at 1. Its first beat holds
 t, s, the additive scale k and the lane enable mask, and the others hold the
 TOF weights. A packet applies from the next view that starts after it, and a
 malformed packet is dropped whole. Prompts and ratios follow the order ray,
 bin, enabled lane, 2,048 per enabled lane and view, and ``rat_tlast`` marks
-a view's last ratio. The block holds up to 2,048 prompt entries, so your
-prompt source may run a full four-lane view ahead. The two input sources
-must not wait on each other.
+a view's last ratio. The block holds 2,048 prompt entries, so your prompt
+source may run a whole one-lane view, or 32 rays of a four-lane view, ahead.
+The two input sources must not wait on each other.
 
 The fields and their limits are in Runoff-OSEM interface, Configuration
 packets. Beat layout and ordering are in its sections Image stream and Prompt
@@ -310,8 +316,10 @@ draws 31.9 mW (``runs/hold_recovery.rst``), a third of the workload.
 Pin                Behaviour
 =================  =====================================================
 ``mbist_start``    asynchronous, taken through a two-stage synchronizer. A
-                   rising edge starts the test if the block is idle, and
-                   is otherwise ignored and not remembered.
+                   rising edge starts the test if the block is idle and
+                   ``img_tvalid`` and ``prm_tvalid`` stay 0 for three edges
+                   after the synchronizer takes it, and is otherwise
+                   ignored and not remembered.
 ``mbist_done``     rises at most 40 cycles after the test's 30,720 cycles,
                    counted from the rising edge of ``mbist_start``, and
                    holds until reset

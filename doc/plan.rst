@@ -342,6 +342,12 @@ reaches each lane as a synchronous reset from a top register, because ASAP7
 scan flops have no asynchronous reset. While reset is asserted every clock
 gate is open, so the reset reaches flops whose gates were closed. Every
 ``*_tready`` and ``rat_tvalid`` are low, and every view in flight is discarded.
+The registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are the
+exception: the synchronizer's output, which clears at once, clears them
+asynchronously, so they fall with ``rst_n`` and no port takes a transfer at
+an edge at which ``rst_n`` is low. The kit has no scan flop with a clear, so
+the layout keeps each of the three on its scan chain through a multiplexer
+in front of its data pin.
 
 Clock gates sit at the root of each lane side, on the SRAM clock of each lane
 and on register banks (coefficient sets, FIFO entries, ratio stages). The gate
@@ -389,9 +395,11 @@ SRAM) on SRAM n of every lane and, for n < 4, on prompt FIFO SRAM n, for
 n = 0 to 11. The test takes 30,720 cycles (31 µs). Running all 52 at once would
 draw about 156 mW of SRAM power, against about 35 mW in the workload, which
 the IR analysis never sees. Each SRAM wrapper compares its own reads, and each
-lane returns one fail flag. The test is accepted only while the block is idle.
-It overwrites every memory, so the stream ports stay closed after it until the
-next reset.
+lane returns one fail flag. The test is accepted only while the block is idle
+and both stream valids have been 0 for the last two edges and are 0 at the
+accepting edge, after which both readies are 0. No transfer is therefore taken
+and then lost to the test. It overwrites every memory, so the stream ports stay
+closed after it until the next reset.
 
 Floorplan
 ---------

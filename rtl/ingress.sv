@@ -13,6 +13,7 @@ module ingress
   input  logic                         img_tlast,
   output logic                         img_tready,
   input  logic                         closed,
+  output logic                         valid_seen,
 
   input  logic                         hold,
   output logic                         cfg_beat_valid,
@@ -48,7 +49,6 @@ module ingress
   logic [1:0]                  count_next;
   logic                        push;
   logic                        pop;
-  logic                        valid_seen;
 
   logic                        head_valid;
   logic [127:0]                head_data;
@@ -56,6 +56,8 @@ module ingress
   logic                        head_last;
 
   logic                        expect_sov;
+  logic [12:0]                 view_beat;
+  logic                        beat_clk;
   logic [LANES-1:0]            current_mask;
   logic [LANES-1:0]            beat_mask;
   logic [LANES-1:0]            room;
@@ -123,7 +125,6 @@ module ingress
       count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      img_tready <= 1'b0;
       valid_seen <= 1'b0;
     end else begin
       count <= count_next;
@@ -131,9 +132,33 @@ module ingress
         write_pointer <= !write_pointer;
       if (pop)
         read_pointer <= !read_pointer;
-      img_tready <= (count_next != 2'd2) && !closed;
       valid_seen <= img_tvalid;
     end
+  end
+
+  // Clear the ready at once with the synchronized reset, so that no beat is
+  // taken at an edge while rst_n is low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      img_tready <= 1'b0;
+    else
+      img_tready <= (count_next != 2'd2) && !closed;
+  end
+
+  // Frame views by count and ignore img_tlast on image beats. The lanes count
+  // their own 8,192 beats a view, so a misplaced tlast must not move a start.
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (take_image || !rst_n),
+    .test_enable(test_enable),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n)
+      view_beat <= '0;
+    else
+      view_beat <= view_beat + 13'd1;
   end
 
   // track view starts and the lanes taking part
@@ -145,7 +170,7 @@ module ingress
     end else begin
       room <= lane_room;
       if (take_image)
-        expect_sov <= head_last;
+        expect_sov <= &view_beat;
       if (view_start)
         current_mask <= view_mask;
     end

@@ -38,6 +38,8 @@ module runoff
   logic [LANES-1:0]            lane_rst_n;
 
   logic                        close;
+  logic                        image_seen;
+  logic                        streams_quiet;
   logic                        hold;
   logic                        cfg_beat_valid;
   logic [127:0]                cfg_beat_data;
@@ -89,6 +91,10 @@ module runoff
   logic [31:0]                 prompt_data;
   logic                        prompt_seen;
   logic                        fifo_in_ready;
+  logic                        fifo_room_two;
+  logic                        fifo_room_one;
+  logic                        prompt_taken;
+  logic                        prompt_room;
   logic                        fifo_out_valid;
   logic [31:0]                 fifo_out_data;
   logic                        fifo_pop;
@@ -135,6 +141,7 @@ module runoff
     .img_tlast     (img_tlast),
     .img_tready    (img_tready),
     .closed        (close),
+    .valid_seen    (image_seen),
     .hold          (hold),
     .cfg_beat_valid(cfg_beat_valid),
     .cfg_beat_data (cfg_beat_data),
@@ -198,6 +205,9 @@ module runoff
   assign units_idle = ingress_empty && decoder_idle && fifo_empty && merge_idle && ratio_idle
                    && !prompt_valid && !prompt_seen;
 
+  // keep the memory test off while a stream valid is 1 or was 1 an edge ago
+  assign streams_quiet = !img_tvalid && !prm_tvalid && !image_seen && !prompt_seen;
+
   // test every SRAM
   mbist u_mbist (
     .clk        (clk),
@@ -205,6 +215,7 @@ module runoff
     .test_enable(test_enable),
     .request    (mbist_request),
     .idle       (idle),
+    .quiet      (streams_quiet),
     .close      (close),
     .test_en    (test_en),
     .test_sel   (test_sel),
@@ -218,23 +229,37 @@ module runoff
     .mbist_fail (mbist_fail)
   );
 
-  // Register the prompt port. The FIFO keeps room for the entries that
-  // arrive in the two cycles after its ready falls.
+  // register the prompt port
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      prm_tready <= 1'b0;
       prompt_valid <= 1'b0;
       prompt_seen <= 1'b0;
     end else begin
-      prm_tready <= fifo_in_ready && !close;
-      prompt_valid <= prm_tvalid && prm_tready;
+      prompt_valid <= prompt_taken;
       prompt_seen <= prm_tvalid;
     end
   end
 
+  // Keep room for the prompts that the FIFO's count has not seen: the one
+  // in prompt_valid and the one taken at this edge. The count then fills to
+  // exactly 2,048 entries whatever the gaps between prompts.
+  assign prompt_taken = prm_tvalid && prm_tready;
+  assign prompt_room = (prompt_valid && prompt_taken) ? fifo_in_ready
+                     : (prompt_valid || prompt_taken) ? fifo_room_two
+                     : fifo_room_one;
+
+  // Clear the ready at once with the synchronized reset, so that no prompt
+  // is taken at an edge while rst_n is low
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      prm_tready <= 1'b0;
+    else
+      prm_tready <= prompt_room && !close;
+  end
+
   clock_gate u_prompt_gate (
     .clk        (clk),
-    .enable     ((prm_tvalid && prm_tready) || !rst_sync_n),
+    .enable     (prompt_taken || !rst_sync_n),
     .test_enable(test_enable),
     .gclk       (prompt_clk)
   );
@@ -251,6 +276,8 @@ module runoff
     .in_valid   (prompt_valid),
     .in_data    (prompt_data),
     .in_ready   (fifo_in_ready),
+    .in_room_two(fifo_room_two),
+    .in_room_one(fifo_room_one),
     .out_valid  (fifo_out_valid),
     .out_data   (fifo_out_data),
     .out_pop    (fifo_pop),
