@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import os
 import random
 import re
 import sys
@@ -428,25 +429,82 @@ def main():
         created.append((f'eco_cell_{index}', master, connections, output_nets, name, anchor))
         return new_nets[key]
 
-    # Anchor each new register at the start's registers that feed it
-    def feeding_registers(name):
+    # Place each new register beside a twin in its own module: the start's
+    # register whose input cone shares most of its leaves, else one that
+    # reads it. Leaves that most registers of the module share, such as the
+    # reset, do not count.
+    def cone_leaves(netlist, name, skip=()):
         found = set()
-        for pin, net in new.inputs(name).items():
-            if pin in ('CLK', 'clk'):
+        for pin, net in netlist.inputs(name).items():
+            if pin in ('CLK', 'clk', 'SI', 'SE'):
                 continue
-            for current in new.cone_order(net):
-                if current in new.driver:
-                    leaf = new.driver[current][0]
-                    if new.is_leaf(leaf) and leaf not in added:
-                        found.add(new.renamed.get(leaf, leaf))
-        return sorted(found)
+            for current in netlist.cone_order(net):
+                if current in netlist.driver:
+                    leaf = netlist.driver[current][0]
+                    if netlist.is_leaf(leaf) and leaf not in skip:
+                        found.add(netlist.renamed.get(leaf, leaf))
+        return found
+
+    def module_of(name):
+        return scope(name.split('$', 1)[0])
+
+    # leaves of a twentieth of the design's registers or more, such as the reset
+    all_counts = {}
+    all_registers = sorted(registers(start))
+    for other in all_registers:
+        for leaf in cone_leaves(start, other):
+            all_counts[leaf] = all_counts.get(leaf, 0) + 1
+    global_leaves = {leaf for leaf, count in all_counts.items() if count > len(all_registers) / 20}
+
+    anchors = {}
+    for name in added:
+        home = module_of(name)
+        while home and not any(module_of(other) == home for other in registers(start)):
+            home = scope(home)
+        peers = [other for other in registers(start) if other not in replaced_names
+                 and (module_of(other) == home or module_of(other).startswith(home + '.'))]
+        peer_leaves = {other: cone_leaves(start, other) for other in peers}
+        counts = {}
+        for leaves in peer_leaves.values():
+            for leaf in leaves:
+                counts[leaf] = counts.get(leaf, 0) + 1
+        common = {leaf for leaf, count in counts.items() if count > len(peers) / 2} | global_leaves
+        own = cone_leaves(new, name, skip=added) - common
+        best = None
+        if own:
+            def prefix(other):
+                return len(os.path.commonprefix([rtl_name(name), rtl_name(other)]))
+            scored = sorted((round(len(own & leaves) / len(own | leaves), 2), prefix(other), other)
+                            for other, leaves in peer_leaves.items())
+            if scored and scored[-1][0] >= 0.5:
+                best = scored[-1][2]
+        if best is None:
+            readers = [other for other in peers if name in cone_leaves(new, other) or
+                       any(new.renamed.get(x, x) == name for x in cone_leaves(new, other))]
+            readers = [other for other in registers(new) if other not in added
+                       and name in cone_leaves(new, other)]
+            readers = [new.renamed.get(other, other) for other in readers]
+            if readers:
+                best = sorted(readers)[0]
+        anchors[name] = [best] if best else sorted(cone_leaves(new, name, skip=added))
+    # A new clock gate goes beside the new registers that it clocks
+    for name in added:
+        master = new.instances[name][0]
+        if not master.startswith('ICG'):
+            continue
+        gated = new.loads.get(new.resolve(new.instances[name][1]['GCLK']), [])
+        clocked = [load for load, pin in gated if load in added and anchors.get(load)]
+        if clocked:
+            anchors[name] = anchors[clocked[0]]
+    for name in added:
+        print(f'eco_patch: register {name} goes beside {" ".join(anchors[name][:1])}')
 
     register_cells = []
     for name in added:
         master = new.instances[name][0]
         layout_master = re.sub(r'^DFFHQN', 'SDFH', master)
         anchor = f'cell {name}'
-        near = feeding_registers(name)
+        near = anchors[name]
         connections = {p: copy(n, anchor) for p, n in new.inputs(name).items()}
         outputs = {p: added_outputs[new.resolve(n)][0] for p, n in new.instances[name][1].items()
                    if new.direction(master, p) == 'output'}

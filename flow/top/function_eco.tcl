@@ -169,9 +169,9 @@ proc eco_replace_register {name master} {
   puts "function eco: replace $name by $master, with a scan multiplexer"
 }
 
-# Add a register among the registers of its own module: beside the one that
-# stands nearest their middle, so that it lands among cells and not on a
-# lane. Without such registers, the start's registers that feed it count.
+# Add a register beside the registers that the patch names for it, at the one
+# that stands nearest their middle, so that it lands among cells and not on a
+# lane. Without a name, the registers of its own module count.
 proc module_registers {scope} {
   set found {}
   while {$scope ne ""} {
@@ -194,13 +194,14 @@ proc module_registers {scope} {
 proc eco_add_register {name master near} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set scope ""
-  regexp {^(.*)\.[^.]*$} [regsub {\$.*$} $name ""] -> scope
-  set others [module_registers $scope]
+  set others {}
+  foreach other $near {
+    lappend others [$block findInst $other]
+  }
   if {[llength $others] == 0} {
-    foreach other $near {
-      lappend others [$block findInst $other]
-    }
+    set scope ""
+    regexp {^(.*)\.[^.]*$} [regsub {\$.*$} $name ""] -> scope
+    set others [module_registers $scope]
   }
   if {[llength $others] == 0} {
     error "function eco: no register to place $name beside"
@@ -482,8 +483,152 @@ foreach inst $held {
 check_placement -verbose
 global_connect
 
-# Find the nets whose pins changed or moved, take their wires off and route
-# them again on the kept guides of the rest
+# Take the wires off the nets whose pins changed, or whose cells moved or
+# were resized, and route them again on the kept guides of the rest
+proc changed_nets {pins_before instances_before} {
+  set block [ord::get_db_block]
+  set shifted {}
+  dict for {name state} [snapshot_instances $block] {
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] ne $state} {
+      dict set shifted $name 1
+    }
+  }
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $shifted [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+proc route_nets {nets drc_report} {
+  global droute_iterations
+  if {[llength $nets] == 0} {
+    return
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations -verbose 1
+}
+
+proc count_violations {drc_report} {
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach line [split [read $handle] \n] {
+      if {[string match "violation type*" $line]} {
+        incr violations
+      }
+    }
+    close $handle
+  }
+  return $violations
+}
+
+set touched [changed_nets $pins_before $before]
+set patched_nets {}
+foreach net $touched {
+  dict set patched_nets [$net getName] 1
+}
+route_nets $touched $reports/function_eco_drc.rpt
+
+# Time the patch on the extracted wires, with the constraints read on the
+# extracted clock tree
+time_checkpoint $droute_stage $results/function_eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+time_checkpoint $droute_stage $results/function_eco.spef 0
+foreach corner $corners {
+  puts [format "function eco: patch placed, %s setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+# Repair the patch alone. Every cell and net that the patch did not touch is
+# held, so that repair sizes and buffers only the new logic and the nets
+# that feed it, and leaves the signed-off rest as it is.
+set held_insts {}
+set held_nets {}
+set patch_cells {}
+foreach name [concat $eco_added $eco_replaced] {
+  dict set patch_cells $name 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $patched_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set repair_before [snapshot_instances $block]
+set repair_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set repair_pins [$net getName] [net_pins $net]
+  }
+}
+repair_design
+repair_timing -setup -setup_margin $function_eco_setup_margin
+repair_hold $function_eco_hold_margin $function_eco_setup_margin
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Legalize what repair added, with every other cell held, and route the nets
+# that it changed
+set free {}
+dict for {name state} [snapshot_instances $block] {
+  if {![dict exists $repair_before $name] || [lindex [dict get $repair_before $name] 0] ne [lindex $state 0]} {
+    dict set free $name 1
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+if {[dict size $free] > 0} {
+  detailed_placement
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+set repaired [changed_nets $repair_pins $repair_before]
+route_nets $repaired $reports/function_eco_repair_drc.rpt
+save_checkpoint 8_droute
+
+# Print and keep what changed against the start
 set after [snapshot_instances $block]
 set added {}
 set resized {}
@@ -503,51 +648,22 @@ dict for {name state} $before {
     lappend removed $name
   }
 }
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    lappend touched $net
-  }
-}
-if {[llength $touched] > 0} {
-  global_route -start_incremental
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/function_eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-}
-set violations 0
-if {[file exists $reports/function_eco_drc.rpt]} {
-  set handle [open $reports/function_eco_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $handle
-}
-save_checkpoint 8_droute
-
-# Print and keep what changed
+set rerouted [changed_nets $pins_before $before]
+set violations [expr {[count_violations $reports/function_eco_drc.rpt] + [count_violations $reports/function_eco_repair_drc.rpt]}]
 puts "function eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
-  [llength $moved] moved, [llength $touched] nets rerouted, $violations router violations"
+  [llength $moved] moved, [llength $rerouted] nets rerouted, $violations router violations"
 set handle [open $reports/function_eco.rpt w]
 puts $handle "cells_added [llength $added]"
 puts $handle "cells_resized [llength $resized]"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "cells_moved [llength $moved]"
-puts $handle "nets_rerouted [llength $touched]"
+puts $handle "nets_rerouted [llength $rerouted]"
 puts $handle "router_violations $violations"
 foreach name $added {
   puts $handle "added $name [lindex [dict get $after $name] 0]"
+}
+foreach name $resized {
+  puts $handle "resized $name [lindex [dict get $before $name] 0] [lindex [dict get $after $name] 0]"
 }
 foreach name $removed {
   puts $handle "removed $name [lindex [dict get $before $name] 0]"
@@ -555,17 +671,13 @@ foreach name $removed {
 foreach name $moved {
   puts $handle "moved $name"
 }
-foreach net $touched {
+foreach net $rerouted {
   puts $handle "rerouted [$net getName]"
 }
 close $handle
 
-# Time the result at both corners, with the constraints read on the
-# extracted clock tree
-time_checkpoint $droute_stage
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-time_checkpoint $droute_stage $results/extracted.spef 0
+# Time the result at both corners
+time_checkpoint $droute_stage $results/function_eco.spef
 report_stage function_eco
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 40 -format end > $reports/function_eco_setup_$corner.rpt

@@ -67,6 +67,10 @@ set leakage_setup_margin 30
 set eco_setup_margin 0
 set eco_hold_margin 0
 
+# functional ECO: the margins that the repair of the patch keeps
+set function_eco_setup_margin 10
+set function_eco_hold_margin 3
+
 # fill and stream
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty {^fakeram_256x64$}
