@@ -12,10 +12,9 @@ module runoff_tb;
   localparam int RESET_EDGES = 16;
   localparam int MID_RESET_EDGES = 10;
   // Outputs are judged only after four edges of the first reset, because a
-  // netlist starts from a random state. Every port is registered, so the
-  // first edge after a later fall of rst_n may still complete a transfer.
+  // netlist starts from a random state. Later resets are judged from their
+  // first edge.
   localparam int ARM_EDGES = 4;
-  localparam int SETTLE_EDGES = 1;
   localparam int HOLD_EDGES = 4;
   localparam longint QUIET_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 200000;
@@ -137,6 +136,9 @@ module runoff_tb;
   bit rat_pending = 1'b0;
   logic [32:0] rat_pending_word = '0;
   bit ports_closed = 1'b0;
+  bit busy_edge = 1'b0;
+  logic done_previous = 1'b0;
+  logic fail_previous = 1'b0;
   bit mbist_allowed = 1'b0;
   bit mbist_seen_done = 1'b0;
   longint mbist_done_cycle = 0;
@@ -487,7 +489,6 @@ module runoff_tb;
   // monitor every edge
   always @(posedge clk) begin
     bit closed;
-    bit settling;
     bit image_fire;
     bit prompt_fire;
     bit ratio_fire;
@@ -504,15 +505,18 @@ module runoff_tb;
       end
       if (reset_low_edges > ARM_EDGES)
         armed = 1'b1;
-      settling = !rst_n && reset_low_edges <= SETTLE_EDGES;
-      closed = (!rst_n && reset_low_edges > SETTLE_EDGES) || (rst_n && release_edges <= HOLD_EDGES);
+      closed = !rst_n || release_edges <= HOLD_EDGES;
 
       image_fire = img_tvalid && img_tready;
       prompt_fire = prm_tvalid && prm_tready;
       ratio_fire = rat_tvalid && rat_tready;
+      busy_edge = image_fire && prompt_fire && ratio_fire;
 
       if (armed && closed) begin
-        // hold every handshake off during reset
+        // hold every handshake off during reset, from the first low edge on
+        if (!rst_n && (image_fire || prompt_fire || ratio_fire))
+          report_error($sformatf("transfer at edge %0d of reset: image beat %0d, prompt %0d, ratio %0d",
+                                 reset_low_edges, image_fire, prompt_fire, ratio_fire));
         if (img_tready || prm_tready || rat_tvalid) begin
           if (rst_n)
             report_error($sformatf("handshake open %0d edges after rst_n rose: img_tready %0d prm_tready %0d rat_tvalid %0d",
@@ -524,7 +528,7 @@ module runoff_tb;
         rat_pending = 1'b0;
       end else if (armed) begin
         // keep a stalled ratio stable
-        if (rat_pending && !settling && rst_n) begin
+        if (rat_pending) begin
           if (!rat_tvalid)
             report_error($sformatf("rat_tvalid fell before the ratio at %s was taken", locate(ratio_index)));
           else if ({rat_tlast, rat_tdata} !== rat_pending_word)
@@ -545,6 +549,7 @@ module runoff_tb;
         end
         if (ratio_fire)
           check_ratio();
+
         if (measure_hold && img_tvalid && !img_tready && image_index > 0) begin
           if (image_words[image_index][128] || image_words[image_index - 1][128] || image_words[image_index - 1][129])
             boundary_held_cycles++;
@@ -558,8 +563,14 @@ module runoff_tb;
                                  img_tready, prm_tready, rat_tvalid));
       end
 
-      // check the memory test flags
-      if (armed && !settling) begin
+      // Check the memory test flags. A reset clears them with no edge stated,
+      // so on its first edge they may only fall.
+      if (armed && !rst_n && reset_low_edges == 1) begin
+        if (mbist_done && !done_previous)
+          report_error("mbist_done rose during reset");
+        if (mbist_fail && !fail_previous)
+          report_error("mbist_fail rose during reset");
+      end else if (armed) begin
         if (mbist_fail)
           report_error("mbist_fail is set");
         if (mbist_done && !mbist_allowed)
@@ -571,6 +582,8 @@ module runoff_tb;
           mbist_done_cycle = cycle;
         end
       end
+      done_previous = mbist_done;
+      fail_previous = mbist_fail;
 
       // report SRAM check failures
       if (runoff_tb_pkg::sram_errors > sram_errors_seen) begin
@@ -787,16 +800,42 @@ module runoff_tb;
     final_drain();
   endtask
 
+  // Drop rst_n a given fraction of the period before an edge, in the period
+  // after an edge at which all three streams moved.
+  task automatic drop_reset_when_busy(input real lead);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.05ns);
+    end while (!busy_edge);
+    #((0.95 - lead) * period_ns * 1ns);
+    rst_n = 1'b0;
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
+    $display("cycle %0d: rst_n falls %0.2f of a period before edge %0d, all streams busy at the edge before (beat %0d, prompt %0d, ratio %0d)",
+             cycle, lead, cycle + 1, image_index, prompt_index, ratio_index);
+  endtask
+
   task automatic run_reset();
+    real phases [5] = '{0.75, 0.1, 0.25, 0.5, 0.9};
     start_case("reset_pre", 1'b0);
     while (image_index < 10000 || ratio_index == 0)
       tick(1);
     $display("cycle %0d: reset in traffic at beat %0d, prompt %0d, ratio %0d", cycle, image_index, prompt_index,
              ratio_index);
-    rst_n = 1'b0;
-    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
-    tick(MID_RESET_EDGES);
-    $display("cycle %0d: %0d ratios of reset_pre matched before the reset", cycle, ratio_index);
+
+    // reset at each phase, restarting the first case in between
+    foreach (phases[n]) begin
+      if (n > 0) begin
+        restart_sources();
+        rst_n = 1'b1;
+        arm_sram_checks();
+        release_cycle = cycle;
+        $display("cycle %0d: rst_n released, %s restarted", cycle, case_name);
+      end
+      drop_reset_when_busy(phases[n]);
+      tick(MID_RESET_EDGES);
+      $display("cycle %0d: %0d ratios of %s matched before the reset", cycle, ratio_index, case_name);
+    end
+
     load_case("reset", 1'b0);
     image_limit = image_total;
     prompt_limit = prompt_total;
