@@ -16,9 +16,12 @@ module runoff_tb;
   // first edge.
   localparam int ARM_EDGES = 4;
   localparam int HOLD_EDGES = 4;
+  localparam int PROMPT_ENTRIES = 2048;
+  localparam int PROMPT_READY_ENTRIES = 2045;
+  localparam int RAY_LEAD_ROWS = 52;
+  localparam int BINS = 16;
   localparam longint QUIET_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 200000;
-  localparam int ERROR_LIMIT = 10;
   localparam int DRAIN_EDGES = 500;
   localparam longint MBIST_CYCLES = 30720;
   localparam longint MBIST_SLACK = 280;
@@ -137,6 +140,8 @@ module runoff_tb;
   logic [32:0] rat_pending_word = '0;
   bit ports_closed = 1'b0;
   bit busy_edge = 1'b0;
+  int prompts_held_peak = 0;
+  int held_history [3] = '{0, 0, 0};
   logic done_previous = 1'b0;
   logic fail_previous = 1'b0;
   bit mbist_allowed = 1'b0;
@@ -147,6 +152,7 @@ module runoff_tb;
   int errors = 0;
   bit finished = 1'b0;
   int seed = 1;
+  int error_limit = 10;
   int sram_errors_seen = 0;
   bit sram_models_counted = 1'b0;
 
@@ -184,7 +190,7 @@ module runoff_tb;
       return;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= ERROR_LIMIT)
+    if (errors >= error_limit)
       finish_bench();
   endtask
 
@@ -486,9 +492,40 @@ module runoff_tb;
     ratio_index++;
   endtask
 
+  // Count the prompt entries that the block can have used, from the image
+  // beats taken since reset. Ray y of a view needs its input rows up to
+  // y + 51, so a ray's entries are usable only once 52 + y rows have arrived.
+  // Packet beats inside a view count as image beats, which only raises the
+  // bound.
+  function automatic int prompts_usable();
+    int usable;
+    int beats;
+    int rays;
+    int lanes;
+    usable = 0;
+    for (int v = 0; v < view_total; v++) begin
+      lanes = 0;
+      for (int l = 0; l < LANES; l++)
+        lanes += int'(view_mask[v][l]);
+      beats = image_index - view_first_beat[v];
+      if (image_index > view_last_beat[v])
+        rays = SIDE;
+      else if (beats > 0)
+        rays = beats / (SIDE / 2) - (RAY_LEAD_ROWS - 1);
+      else
+        rays = 0;
+      if (rays > SIDE)
+        rays = SIDE;
+      if (rays > 0)
+        usable += rays * BINS * lanes;
+    end
+    return usable;
+  endfunction
+
   // monitor every edge
   always @(posedge clk) begin
     bit closed;
+    int usable;
     bit image_fire;
     bit prompt_fire;
     bit ratio_fire;
@@ -526,6 +563,7 @@ module runoff_tb;
                                    reset_low_edges, img_tready, prm_tready, rat_tvalid));
         end
         rat_pending = 1'b0;
+        held_history = '{0, 0, 0};
       end else if (armed) begin
         // keep a stalled ratio stable
         if (rat_pending) begin
@@ -550,6 +588,21 @@ module runoff_tb;
         if (ratio_fire)
           check_ratio();
 
+        // Bound the prompt entries held, from below, by those taken less
+        // those usable. prm_tready before edge E may be 1 only if at most
+        // PROMPT_READY_ENTRIES were held after edge E - 3.
+        if (prm_tready && held_history[2] > PROMPT_READY_ENTRIES)
+          report_error($sformatf("prm_tready 1 with at least %0d prompt entries held three edges before, above %0d",
+                                 held_history[2], PROMPT_READY_ENTRIES));
+        usable = prompts_usable();
+        if (prompt_index - usable > PROMPT_ENTRIES && prompt_index - usable > prompts_held_peak)
+          report_error($sformatf("the block holds at least %0d prompt entries, above %0d: %0d taken, at most %0d usable after %0d image beats",
+                                 prompt_index - usable, PROMPT_ENTRIES, prompt_index, usable, image_index));
+        if (prompt_index - usable > prompts_held_peak)
+          prompts_held_peak = prompt_index - usable;
+        held_history[2] = held_history[1];
+        held_history[1] = held_history[0];
+        held_history[0] = prompt_index - usable;
         if (measure_hold && img_tvalid && !img_tready && image_index > 0) begin
           if (image_words[image_index][128] || image_words[image_index - 1][128] || image_words[image_index - 1][129])
             boundary_held_cycles++;
@@ -736,6 +789,7 @@ module runoff_tb;
       $display("image source held back for %0d cycles inside views and %0d at packets and view starts",
                image_held_cycles, boundary_held_cycles);
     $display("cycle %0d: all %0d ratios checked, drain quiet for %0d cycles", cycle, ratio_total, DRAIN_EDGES);
+    $display("prompt entries held: at least %0d at the peak, against %0d", prompts_held_peak, PROMPT_ENTRIES);
     finish_bench();
   endtask
 
@@ -916,6 +970,7 @@ module runoff_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($urandom(seed));
     $display("runoff_tb: test %s, clock period %0.3f ns", test_name, period_ns);
     case (test_name)
