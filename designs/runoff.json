@@ -59,7 +59,8 @@
       "+test=drain",
       "+test=zeroden",
       "+test=mbist",
-      "+test=mbist_mid"
+      "+test=mbist_mid",
+      "+test=mbist_race"
     ]
   },
   "spec": "doc/plan.rst",

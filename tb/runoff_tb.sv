@@ -26,6 +26,12 @@ module runoff_tb;
   localparam longint MBIST_CYCLES = 30720;
   localparam longint MBIST_SLACK = 280;
   localparam int MBIST_REQUEST_EDGES = 1000;
+  localparam int IDLE_EDGES = 60;
+  localparam int RACE_OFFSETS = 7;
+  localparam int RACE_WINDOW = 40;
+  localparam int RACE_FIRST_TEST_OFFSET = 4;
+  localparam int FILL_HOLD_EDGES = 300;
+  localparam int FILL_LIMIT_EDGES = 3000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW = 1;
@@ -139,6 +145,9 @@ module runoff_tb;
   bit rat_pending = 1'b0;
   logic [32:0] rat_pending_word = '0;
   bit ports_closed = 1'b0;
+  int race_image [RACE_WINDOW];
+  int race_prompt [RACE_WINDOW];
+  bit race_open [RACE_WINDOW];
   bit busy_edge = 1'b0;
   int prompts_held_peak = 0;
   int held_history [3] = '{0, 0, 0};
@@ -959,10 +968,154 @@ module runoff_tb;
     $display("cycle %0d: lowering mbist_start with the block idle", cycle);
     mbist_start = 1'b0;
     tick(200);
+
+    // Request the test again with the block idle, and start both streams at
+    // the last offset that must leave the traffic unchanged.
+    $display("cycle %0d: raising mbist_start again, streams from offset %0d", cycle, RACE_FIRST_TEST_OFFSET - 1);
+    mbist_start = 1'b1;
+    tick(RACE_FIRST_TEST_OFFSET - 1);
     $display("cycle %0d: sending the remaining views", cycle);
     image_limit = image_total;
     prompt_limit = prompt_total;
     final_drain();
+  endtask
+
+  // Reset with both sources off and leave the block idle. The offsets of a
+  // race count from the last edge of the idle time.
+  task automatic reset_idle();
+    image_enable = 1'b0;
+    prompt_enable = 1'b0;
+    mbist_start = 1'b0;
+    mbist_allowed = 1'b0;
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
+    reset_block(RESET_EDGES);
+    tick(IDLE_EDGES);
+  endtask
+
+  // Send prompts without images. Exactly PROMPT_ENTRIES must be taken, and
+  // prm_tready must then stay 0, since no ratio can be made.
+  task automatic fill_prompts();
+    int edges;
+    reset_idle();
+    prompt_enable = 1'b1;
+    edges = 0;
+    while (prompt_index < PROMPT_ENTRIES && edges < FILL_LIMIT_EDGES) begin
+      tick(1);
+      edges++;
+    end
+    $display("cycle %0d: prompts without images: %0d taken in %0d edges, prm_tready %0d", cycle, prompt_index, edges,
+             prm_tready);
+    repeat (FILL_HOLD_EDGES) begin
+      tick(1);
+      if (prm_tready)
+        report_error($sformatf("prm_tready 1 with %0d prompts held and no image", prompt_index));
+    end
+    if (prompt_index != PROMPT_ENTRIES)
+      report_error($sformatf("prompts without images: %0d taken, expected exactly %0d", prompt_index, PROMPT_ENTRIES));
+    else
+      $display("cycle %0d: no prompt taken in the %0d edges after the last", cycle, FILL_HOLD_EDGES);
+    prompt_enable = 1'b0;
+  endtask
+
+  // Run one race. After reset and the idle time, mbist_start rises a quarter
+  // period after edge E, so the synchronizer takes it at edge R = E + 1. The
+  // chosen streams raise their valids at the falling edge after edge
+  // E + offset, so their first edge with valid at 1 is R + offset. A request
+  // is taken only if both valids are 0 at edges R + 1 to R + 3, so offsets 0
+  // to 3 leave the traffic unchanged, and from offset 4 on the test starts
+  // at edge R + 3 and both readies are 0 from edge R + 4 on. The race records
+  // the ports for RACE_WINDOW edges from edge R + offset.
+  task automatic race(input int ports, input int offset, input bit request, input bit runs);
+    reset_idle();
+    if (request) begin
+      $display("cycle %0d: mbist_start rises, streams from offset %0d", cycle, offset);
+      mbist_start = 1'b1;
+    end else begin
+      $display("cycle %0d: no request, streams from offset %0d", cycle, offset);
+    end
+    if (runs) begin
+      mbist_allowed = 1'b1;
+      runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_MARCH;
+    end
+    tick(offset);
+    image_enable = ports[0];
+    prompt_enable = ports[1];
+    for (int k = 0; k < RACE_WINDOW; k++) begin
+      race_open[k] = img_tready || prm_tready || rat_tvalid;
+      tick(1);
+      race_image[k] = image_index;
+      race_prompt[k] = prompt_index;
+    end
+    image_enable = 1'b0;
+    prompt_enable = 1'b0;
+  endtask
+
+  // Race the memory test request against the streams at every offset, at
+  // each port alone and at both, after a race without a request at each.
+  task automatic run_mbist_race();
+    string names [4] = '{"", "image", "prompt", "both"};
+    int base_image [4][RACE_WINDOW];
+    int base_prompt [4][RACE_WINDOW];
+    bit runs;
+    bit changed;
+    string outcome;
+    load_case("reset", 1'b1);
+    image_limit = image_total;
+    prompt_limit = prompt_total;
+
+    fill_prompts();
+
+    // record each port set without a request
+    for (int ports = 1; ports <= 3; ports++) begin
+      race(ports, 0, 1'b0, 1'b0);
+      for (int k = 0; k < RACE_WINDOW; k++) begin
+        base_image[ports][k] = race_image[k];
+        base_prompt[ports][k] = race_prompt[k];
+      end
+      $display("cycle %0d: %s without a request: %0d beats and %0d prompts taken in %0d edges", cycle, names[ports],
+               race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1], RACE_WINDOW);
+      if ((ports[0] && race_image[RACE_WINDOW - 1] == 0) || (ports[1] && race_prompt[RACE_WINDOW - 1] == 0))
+        report_error($sformatf("%s without a request: a stream took nothing", names[ports]));
+    end
+
+    // race the request at every offset
+    for (int ports = 1; ports <= 3; ports++) begin
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        runs = offset >= RACE_FIRST_TEST_OFFSET;
+        race(ports, offset, 1'b1, runs);
+        changed = 1'b0;
+        for (int k = 0; k < RACE_WINDOW; k++)
+          if (race_image[k] != base_image[ports][k] || race_prompt[k] != base_prompt[ports][k])
+            changed = 1'b1;
+        outcome = runs ? "the test runs" : "traffic unchanged";
+        $display("cycle %0d: %s at offset %0d: %0d beats and %0d prompts taken, handshakes %0s at the end, expected: %s",
+                 cycle, names[ports], offset, race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1],
+                 race_open[RACE_WINDOW - 1] ? "open" : "shut", outcome);
+        if (runs) begin
+          if (race_image[RACE_WINDOW - 1] != 0 || race_prompt[RACE_WINDOW - 1] != 0)
+            report_error($sformatf("%s at offset %0d: %0d beats and %0d prompts taken, then lost to the memory test",
+                                   names[ports], offset, race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1]));
+          for (int k = 0; k < RACE_WINDOW; k++)
+            if (race_open[k]) begin
+              report_error($sformatf("%s at offset %0d: a handshake open at edge R + %0d, after the memory test started",
+                                     names[ports], offset, offset + k));
+              break;
+            end
+        end else if (changed) begin
+          report_error($sformatf("%s at offset %0d: traffic changed by an ignored request: %0d beats and %0d prompts taken, %0d and %0d without it",
+                                 names[ports], offset, race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1],
+                                 base_image[ports][RACE_WINDOW - 1], base_prompt[ports][RACE_WINDOW - 1]));
+        end
+      end
+    end
+
+    // reopen the ports after the last test with a reset
+    reset_idle();
+    if (!img_tready || !prm_tready)
+      report_error($sformatf("handshakes shut after the reset that ended a memory test: img_tready %0d prm_tready %0d",
+                             img_tready, prm_tready));
+    $display("cycle %0d: every race done, handshakes open after the last reset", cycle);
+    finish_bench();
   endtask
 
   // choose the run
@@ -1006,6 +1159,7 @@ module runoff_tb;
       "reset": run_reset();
       "mbist": run_mbist();
       "mbist_mid": run_mbist_mid();
+      "mbist_race": run_mbist_race();
       default: begin
         report_error($sformatf("unknown test '%s'", test_name));
         finish_bench();
