@@ -59,8 +59,8 @@ class Case:
             zero(slab)
         return slab
 
-    def view(self, slab=None, inserts=None):
-        # send the image beats, with packets or other beats spliced in after given beats
+    def view(self, slab=None, inserts=None, last=(model.VIEW_BEATS - 1,)):
+        # send the image beats, with packets or other beats spliced in after given beats and tlast on the beats in last
         if slab is None:
             slab = self.slab()
         inserts = inserts or {}
@@ -69,11 +69,11 @@ class Case:
         start = 0
         for after in sorted(inserts):
             for index in range(start, after + 1):
-                self.add(0, index == model.VIEW_BEATS - 1, words[index])
+                self.add(0, index in last, words[index])
             inserts[after]()
             start = after + 1
         for index in range(start, model.VIEW_BEATS):
-            self.add(0, index == model.VIEW_BEATS - 1, words[index])
+            self.add(0, index in last, words[index])
 
     def prompts(self, count):
         prompts = self.rng.integers(0, 65536, size=count)
@@ -172,11 +172,13 @@ def build_reset(case):
 
 
 def build_config(case):
+    # tlast comes early in view 0, late in view 1 (on beat 100 of view 2) and
+    # not at all in view 3. Views are framed by count, so no ratio changes.
     case.prompt_tlast = "random"
     case.packet(case.settings(12, 3, 0b1111))
-    case.view()
+    case.view(last=(100,))
     case.packet(case.settings(-25, 5, 0b0011))
-    case.view()
+    case.view(last=())
 
     # a malformed packet ahead of the next good one
     wrong = case.settings(20, 9, 0b0101)
@@ -192,10 +194,10 @@ def build_config(case):
         malformed_mask(case, wrong)
         malformed_split(case, wrong)
         malformed_open(case, wrong)
-    case.view(inserts={3000: bad_packets})
+    case.view(inserts={3000: bad_packets}, last=(100, model.VIEW_BEATS - 1))
 
     # no packet keeps the settings
-    case.view()
+    case.view(last=())
 
     # a packet inside the view applies to the next view only
     late = case.settings(45, 7, 0b1101)

@@ -253,13 +253,11 @@ def parse_stream(tuser, tlast, words, taps=TOF_TAPS):
         if not image_beats:
             view_settings = settings
         image_beats.append(index)
-        if tlast[index]:
-            if len(image_beats) != VIEW_BEATS:
-                raise ValueError(f"view {len(views)} has {len(image_beats)} beats")
+
+        # views are framed by count, and tlast is read only on packet beats
+        if len(image_beats) == VIEW_BEATS:
             views.append(View(view_settings, unpack_slab(words[image_beats])))
             image_beats = []
-        elif len(image_beats) == VIEW_BEATS:
-            raise ValueError(f"view {len(views)} has no tlast on its last beat")
 
     if image_beats:
         raise ValueError(f"stream ends inside view {len(views)}")

@@ -269,6 +269,33 @@ def check_packets(kinds=None):
                 f"malformed packet ({name}) {place} changed the settings"
 
 
+def check_framing(parse_stream=model.parse_stream):
+    # tlast early, late, missing or doubled in a view moves no view
+    rng = np.random.default_rng(8)
+    slabs = [rng.integers(0, 65536, size=(4, 128, 128)) for _ in range(4)]
+    placements = {
+        "in place": [(8191,), (8191,), (8191,), (8191,)],
+        "misplaced": [(100,), (), (100, 8191), ()],
+    }
+    parsed = {}
+    for name, lasts in placements.items():
+        case = make_cases.Case("framing", 9)
+        case.packet(case.settings(30, 2, 0b1111))
+        for slab, last in zip(slabs, lasts):
+            case.view(slab, last=last)
+        tuser = [beat[0] for beat in case.beats]
+        tlast = [beat[1] for beat in case.beats]
+        words = np.stack([beat[2] for beat in case.beats])
+        try:
+            parsed[name] = parse_stream(tuser, tlast, words)
+        except ValueError as error:
+            raise AssertionError(f"tlast {name}: {error}")
+    for name, views in parsed.items():
+        assert len(views) == len(slabs), f"tlast {name}: {len(views)} views"
+        for number, (view, slab) in enumerate(zip(views, slabs)):
+            assert np.array_equal(view.slab, slab), f"tlast {name}: view {number} holds other beats"
+
+
 def check_layout(pack=model.pack_slab):
     rng = np.random.default_rng(7)
     slab = rng.integers(0, 65536, size=(4, 128, 128))
@@ -338,6 +365,7 @@ CHECKS = [
     ("TOF bins", check_bins),
     ("even taps centred", check_centre),
     ("configuration packets", check_packets),
+    ("views framed by count", check_framing),
     ("image beat layout", check_layout),
     ("case files", check_files),
 ]

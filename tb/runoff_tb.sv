@@ -20,6 +20,7 @@ module runoff_tb;
   localparam int PROMPT_READY_ENTRIES = 2045;
   localparam int RAY_LEAD_ROWS = 52;
   localparam int BINS = 16;
+  localparam int VIEW_BEATS = SIDE * SIDE / 2;
   localparam longint QUIET_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 200000;
   localparam int DRAIN_EDGES = 500;
@@ -266,6 +267,7 @@ module runoff_tb;
     bit packet_open;
     bit in_view;
     int packet_beats;
+    int view_beats;
     logic [127:0] head;
     logic [131:0] word;
     int t_value;
@@ -282,6 +284,7 @@ module runoff_tb;
     packet_open = 1'b0;
     in_view = 1'b0;
     packet_beats = 0;
+    view_beats = 0;
     head = '0;
     view_total = 0;
     for (int b = 0; b < image_total; b++) begin
@@ -307,6 +310,7 @@ module runoff_tb;
           packet_open = 1'b0;
         end
       end else begin
+        // frame views by count, reading tlast only on packet beats
         packet_open = 1'b0;
         if (!in_view) begin
           if (view_total == MAX_VIEWS) begin
@@ -325,8 +329,10 @@ module runoff_tb;
           view_mask[view_total] = mask;
           view_t[view_total] = t_current;
           view_s[view_total] = s_current;
+          view_beats = 0;
         end
-        if (word[129]) begin
+        view_beats++;
+        if (view_beats == VIEW_BEATS) begin
           in_view = 1'b0;
           view_last_beat[view_total] = b;
           view_total++;
@@ -501,6 +507,13 @@ module runoff_tb;
     ratio_index++;
   endtask
 
+  function automatic bit starts_view(input int index);
+    for (int v = 0; v < view_total; v++)
+      if (view_first_beat[v] == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Count the prompt entries that the block can have used, from the image
   // beats taken since reset. Ray y of a view needs its input rows up to
   // y + 51, so a ray's entries are usable only once 52 + y rows have arrived.
@@ -613,7 +626,7 @@ module runoff_tb;
         held_history[1] = held_history[0];
         held_history[0] = prompt_index - usable;
         if (measure_hold && img_tvalid && !img_tready && image_index > 0) begin
-          if (image_words[image_index][128] || image_words[image_index - 1][128] || image_words[image_index - 1][129])
+          if (image_words[image_index][128] || image_words[image_index - 1][128] || starts_view(image_index))
             boundary_held_cycles++;
           else
             image_held_cycles++;
