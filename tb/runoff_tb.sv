@@ -990,6 +990,13 @@ module runoff_tb;
     $display("cycle %0d: sending the remaining views", cycle);
     image_limit = image_total;
     prompt_limit = prompt_total;
+
+    // An ignored request is not remembered, so the block must stay open once idle.
+    wait_ratios(ratio_total);
+    tick(100);
+    if (!img_tready || !prm_tready)
+      report_error($sformatf("handshakes shut with the block idle after the views: img_tready %0d prm_tready %0d",
+                             img_tready, prm_tready));
     final_drain();
   endtask
 
@@ -1050,7 +1057,11 @@ module runoff_tb;
       mbist_allowed = 1'b1;
       runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_MARCH;
     end
-    tick(offset);
+    for (int k = 0; k < offset; k++) begin
+      if (runs && k >= RACE_FIRST_TEST_OFFSET && (img_tready || prm_tready || rat_tvalid))
+        report_error($sformatf("a handshake open at edge R + %0d, after the memory test started", k));
+      tick(1);
+    end
     image_enable = ports[0];
     prompt_enable = ports[1];
     for (int k = 0; k < RACE_WINDOW; k++) begin
