@@ -19,7 +19,8 @@ Port               Dir    Width  Use
 ``img_tvalid``     in     1
 ``img_tready``     out    1
 ``img_tuser``      in     1      1 on every configuration beat
-``img_tlast``      in     1      last beat of a view or of a packet
+``img_tlast``      in     1      last beat of a packet (not read on image
+                                 beats, views are framed by count)
 ``prm_tdata``      in     32     [15:0] prompt count, [31:16] additive term
 ``prm_tvalid``     in     1
 ``prm_tready``     out    1
@@ -40,8 +41,8 @@ Port               Dir    Width  Use
 Every input is captured in a register beside its pin and every output is
 driven from one. The three streams follow AXI4-Stream: a transfer happens on
 an edge where valid and ready are both 1, and a valid beat is held until it is
-taken. The image and prompt sources must be independent of each other, because
-the block may hold either back while it waits for the other.
+taken. The image and prompt sources must be independent of each other,
+because the block may hold either back while it waits for the other.
 
 Image stream
 ------------
@@ -56,9 +57,19 @@ Bits                Content
 ==================  ============================
 
 Beats run along a row (i = 0, 2, ..., 126), and rows run from j = 0 to 127, so
-a view is 8,192 beats with ``img_tuser`` = 0 and ``img_tlast`` on the last. An
-image beat starts a view when it is the first image beat after reset or after
-an image beat with ``img_tlast``.
+a view is 8,192 beats with ``img_tuser`` = 0, and the source sets ``img_tlast``
+on the last. The block frames views by count: the first image beat after reset
+starts a view, and so does every 8,192nd image beat after it. ``img_tlast`` is
+read only on configuration beats.
+
+A view whose ``img_tlast`` comes early, late or not at all is therefore taken
+like any other view, and so is the view after it. Their ratios are the ones
+that the same beats give with ``img_tlast`` in place, every later view is
+unaffected, and no reset is needed. A view with more or fewer than 8,192 image
+beats is a different fault, which the block cannot see: every later view then
+starts at the wrong beat and gives wrong ratios, although the block goes on
+taking beats and prompts and giving 2,048·n ratios for every 8,192 beats.
+The views come back into line at the next reset.
 
 Configuration packets
 ---------------------
@@ -110,8 +121,13 @@ its view and lane, is P / (B + A·2^k) rounded to nearest even, or +0.0 when P
 or B + A·2^k is zero.
 
 The block starts a view's ratios only when their prompt entries have arrived.
-It can hold 2,048 entries, so the prompt source may run up to a full
-four-lane view ahead of the ratios.
+It holds 2,048 entries, which is a whole view with one lane enabled, half a
+view with two and 32 rays of a view with four, so the prompt source may run
+that far ahead of the ratios. ``prm_tready`` before edge E follows the
+entries taken up to edge E - 3. It is 1 only while at most 2,045 of them are
+held, so at most three more are taken at edges E - 2 to E. After reset, with
+no image beats, exactly 2,048 entries are taken, and ``prm_tready`` then
+stays 0 until ratios are made.
 
 Reset
 -----
@@ -119,21 +135,53 @@ Reset
 While ``rst_n`` is low and for at least four cycles after it is seen high
 (after two synchronizer stages), the block is in reset. In reset,
 ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are 0, so no port accepts or
-gives a transfer, and every clock gate is open. A reset discards every view,
-packet, prompt and ratio in flight and returns the settings to their reset
-values. The memory test's done and fail flags are cleared. A beat that waits
-on ``img_tvalid`` or ``prm_tvalid`` when reset ends is taken on the first edge
-at which ``tready`` is 1.
+gives a transfer, and every clock gate is open. The registers of the three
+outputs are cleared asynchronously by the reset synchronizer's output, which
+itself clears as soon as ``rst_n`` falls. The three outputs therefore fall
+whatever the phase of the fall within the clock period, and no transfer
+happens at an edge at which ``rst_n`` is low.
+
+In silicon the three outputs follow ``rst_n`` after a delay. The constraints
+bound the path from ``rst_n`` to the reset synchronizer by one clock period,
+and the recovery checks of the three registers bound the wires from the
+synchronizer to their clear pins by the next. You must therefore allow two
+clock periods (2,000 ps at 1.0 GHz, 1,818 ps at 1.1 GHz). An edge at least that long after
+``rst_n`` falls at the pin sees all three outputs at 0. At an earlier edge a
+transfer may still complete, and the reset discards it with the rest.
+
+A reset discards every view, packet, prompt and ratio in flight and returns
+the settings to their reset values. The memory test's done and fail flags are
+cleared. A beat that waits on ``img_tvalid`` or ``prm_tvalid`` when reset ends
+is taken on the first edge at which ``tready`` is 1.
 
 The block has one clock domain, so there is no reset of a domain alone.
 
 Memory test
 -----------
 
-A rising edge on ``mbist_start`` (after a two-stage synchronizer) starts the
-memory test if the block is idle: no view, packet, prompt or ratio in flight
-and no transfer pending on a stream port. Otherwise the request is ignored and
-not remembered.
+A rising edge on ``mbist_start`` requests the memory test. Call R the first
+clock edge at which the two-stage synchronizer takes the new level. The
+request is taken when both of these hold:
+
+1. the block is idle, with no view, packet, prompt or ratio in flight, and
+2. ``img_tvalid`` and ``prm_tvalid`` are both 0 at edges R + 1, R + 2 and
+   R + 3.
+
+The test then starts at edge R + 3, at which no transfer happens because both
+valids are 0, and ``img_tready`` and ``prm_tready`` are 0 from edge R + 4 on.
+No transfer is therefore taken and then lost to the test. Otherwise the
+request is ignored and not remembered, and the traffic goes on unchanged, with
+no transfer lost or repeated. A valid held at 1 makes the block ignore the
+request, whether its ready is 1 or 0. For a stream that starts after the
+request and keeps its valid at 1:
+
+==========================  ==================================================
+First edge with valid at 1  Outcome
+==========================  ==================================================
+R + 3 or earlier            request ignored, the stream's transfers go on
+R + 4 or later              test runs from edge R + 3, and the stream's first
+                            beat is not taken until the next reset
+==========================  ==================================================
 
 The test runs March C- on SRAM n of every lane and, for n < 4, on prompt FIFO
 SRAM n of the top, for n = 0 to 11, 2,560 cycles each, 30,720 cycles in all.
@@ -241,7 +289,18 @@ Back-pressure on the ratio port         The ratio pipeline stops taking bins, th
                                         merge fills, the read sides stop, the
                                         rings fill and ``img_tready`` falls.
                                         Nothing is lost.
-A stream transfer during reset          None is accepted or given.
-``mbist_start`` during traffic          Ignored; traffic goes on unchanged.
+A stream transfer during reset          None is accepted or given at an edge
+                                        at which ``rst_n`` is low. In silicon
+                                        this holds from two clock periods
+                                        after its fall (see Reset).
+``img_tlast`` early, late or missing    Taken like any other view, and so are
+in a view                               the views after it. No reset is
+                                        needed. (A view of other than 8,192
+                                        image beats moves every later view
+                                        until the next reset.)
+``mbist_start`` during traffic          Ignored when a stream valid is 1 at
+                                        edge R + 1, R + 2 or R + 3 (see Memory
+                                        test), or when work is in flight. The
+                                        traffic goes on unchanged.
 Traffic after the memory test           Not accepted until the next reset.
 ======================================  =============================================
