@@ -39,10 +39,12 @@ define equivalence
 	@LIBERTY="$(LIB_SLOW)" THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 endef
 
-# Simulation of one bench run in Poppy, four-state
+# Simulation of one bench run in Poppy, four-state. The bench carries no
+# timescale of its own, and without 1 ps precision its quarter-period steps
+# round to 0.
 # $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 define simulate
-	poppy sim -f $(1) --top $(2) $(3) > $(4) 2>&1 || { tail -30 $(4); false; }
+	poppy sim --timescale 1ns/1ps -f $(1) --top $(2) $(3) > $(4) 2>&1 || { tail -30 $(4); false; }
 	@tail -3 $(4)
 endef
 
