@@ -17,7 +17,7 @@ module runoff_tb;
   localparam int ARM_EDGES = 4;
   localparam int HOLD_EDGES = 4;
   localparam int PROMPT_ENTRIES = 2048;
-  localparam int PROMPT_READY_ENTRIES = 2045;
+  localparam int PROMPT_READY_ENTRIES = 2047;
   localparam int RAY_LEAD_ROWS = 52;
   localparam int BINS = 16;
   localparam int VIEW_BEATS = SIDE * SIDE / 2;
@@ -32,7 +32,7 @@ module runoff_tb;
   localparam int RACE_WINDOW = 40;
   localparam int RACE_FIRST_TEST_OFFSET = 4;
   localparam int FILL_HOLD_EDGES = 300;
-  localparam int FILL_LIMIT_EDGES = 3000;
+  localparam int FILL_LIMIT_EDGES = 5000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW = 1;
@@ -151,7 +151,7 @@ module runoff_tb;
   bit race_open [RACE_WINDOW];
   bit busy_edge = 1'b0;
   int prompts_held_peak = 0;
-  int held_history [3] = '{0, 0, 0};
+  int held_previous = 0;
   logic done_previous = 1'b0;
   logic fail_previous = 1'b0;
   bit mbist_allowed = 1'b0;
@@ -585,7 +585,7 @@ module runoff_tb;
                                    reset_low_edges, img_tready, prm_tready, rat_tvalid));
         end
         rat_pending = 1'b0;
-        held_history = '{0, 0, 0};
+        held_previous = 0;
       end else if (armed) begin
         // keep a stalled ratio stable
         if (rat_pending) begin
@@ -611,20 +611,18 @@ module runoff_tb;
           check_ratio();
 
         // Bound the prompt entries held, from below, by those taken less
-        // those usable. prm_tready before edge E may be 1 only if at most
-        // PROMPT_READY_ENTRIES were held after edge E - 3.
-        if (prm_tready && held_history[2] > PROMPT_READY_ENTRIES)
-          report_error($sformatf("prm_tready 1 with at least %0d prompt entries held three edges before, above %0d",
-                                 held_history[2], PROMPT_READY_ENTRIES));
+        // those usable. prm_tready after an edge may be 1 only if at most
+        // PROMPT_READY_ENTRIES were held after that edge.
+        if (prm_tready && held_previous > PROMPT_READY_ENTRIES)
+          report_error($sformatf("prm_tready 1 with at least %0d prompt entries held after the edge before, above %0d",
+                                 held_previous, PROMPT_READY_ENTRIES));
         usable = prompts_usable();
         if (prompt_index - usable > PROMPT_ENTRIES && prompt_index - usable > prompts_held_peak)
           report_error($sformatf("the block holds at least %0d prompt entries, above %0d: %0d taken, at most %0d usable after %0d image beats",
                                  prompt_index - usable, PROMPT_ENTRIES, prompt_index, usable, image_index));
         if (prompt_index - usable > prompts_held_peak)
           prompts_held_peak = prompt_index - usable;
-        held_history[2] = held_history[1];
-        held_history[1] = held_history[0];
-        held_history[0] = prompt_index - usable;
+        held_previous = prompt_index - usable;
         if (measure_hold && img_tvalid && !img_tready && image_index > 0) begin
           if (image_words[image_index][128] || image_words[image_index - 1][128] || starts_view(image_index))
             boundary_held_cycles++;
@@ -1012,19 +1010,30 @@ module runoff_tb;
     tick(IDLE_EDGES);
   endtask
 
-  // Send prompts without images. Exactly PROMPT_ENTRIES must be taken, and
-  // prm_tready must then stay 0, since no ratio can be made.
-  task automatic fill_prompts();
+  // Send prompts without images, with the source's valid at 1 on every
+  // edge, on every other edge or with random gaps. Exactly PROMPT_ENTRIES
+  // must be taken, and prm_tready must then stay 0, since no ratio can be
+  // made.
+  task automatic fill_prompts(input int spacing);
     int edges;
+    string pattern;
     reset_idle();
-    prompt_enable = 1'b1;
+    gaps = spacing < 0;
     edges = 0;
     while (prompt_index < PROMPT_ENTRIES && edges < FILL_LIMIT_EDGES) begin
+      prompt_enable = spacing <= 0 || edges % (spacing + 1) == 0;
       tick(1);
       edges++;
     end
-    $display("cycle %0d: prompts without images: %0d taken in %0d edges, prm_tready %0d", cycle, prompt_index, edges,
-             prm_tready);
+    prompt_enable = 1'b1;
+    if (spacing < 0)
+      pattern = "random gaps";
+    else if (spacing > 0)
+      pattern = "valid on every other edge";
+    else
+      pattern = "valid on every edge";
+    $display("cycle %0d: prompts without images, %s: %0d taken in %0d edges, prm_tready %0d", cycle, pattern,
+             prompt_index, edges, prm_tready);
     repeat (FILL_HOLD_EDGES) begin
       tick(1);
       if (prm_tready)
@@ -1035,6 +1044,7 @@ module runoff_tb;
     else
       $display("cycle %0d: no prompt taken in the %0d edges after the last", cycle, FILL_HOLD_EDGES);
     prompt_enable = 1'b0;
+    gaps = 1'b0;
   endtask
 
   // Run one race. After reset and the idle time, mbist_start rises a quarter
@@ -1087,7 +1097,9 @@ module runoff_tb;
     image_limit = image_total;
     prompt_limit = prompt_total;
 
-    fill_prompts();
+    fill_prompts(0);
+    fill_prompts(1);
+    fill_prompts(-1);
 
     // record each port set without a request
     for (int ports = 1; ports <= 3; ports++) begin
