@@ -12,11 +12,13 @@ first (commit 766d303)     22 of 30  23 of 30  none
 second (commit 74551ac)    26 of 30  23 of 30  cases and memory-test stimulus widened
 third (commit af6e84d)     n/r       24 of 30  a seventh sweep view
 fourth (commit 1e87aa7)    n/r       24 of 30  none kept (an SRAM model check, see below)
-fifth (this commit)       26 of 30  26 of 30  SRAM model checks of ring order, read range and March C-
+fifth (this commit)        26 of 30  26 of 30  SRAM model checks of ring order, read range and March C-
+sixth (commit 5f7b762)     26 of 30  n/r       port fixes, with the checks of the port checks record
 =========================  ========  ========  =========================================================
 
 Both control draws pass (top 15 of 20, lane 19 of 20, and 16 of 20 at the top
-in the fifth run).
+in the fifth and sixth runs). The sixth run keeps the fifth's four survivors
+at the top.
 
 Top
 ---
