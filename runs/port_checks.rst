@@ -17,7 +17,7 @@ no transfer at an edge with ``rst_n``  every run; reset  a beat, a prompt and a 
 low, at five phases of its fall        at five phases    first low edge, at every phase
 memory test request against the        mbist_race,       two transfers at offset 2 and one at   passes
 streams, offsets 0 to 6                mbist_mid         offset 3, then ports shut
-prompt entries held at most 2,048,     every run;        2,047 taken                            2,048 taken
+prompt entries held at most 2,048,     every run;        2,047 taken, 2,046 with gaps           2,048 taken
 exactly 2,048 taken without images     mbist_race                                               at each gap
                                                                                                 pattern
 views framed by count, ``img_tlast``   config            lane's view-start assertion at beat    passes
@@ -64,11 +64,12 @@ The mbist_mid run also raises the request with the block idle before its last
 view and starts both streams at offset 3, so the ignored request is followed
 by a whole view of checked ratios and an idle block with both readies at 1.
 
-Release 1.2 took a request from the port state two edges old::
+Release 1.2 took a request from the port state two edges old (with
+``+error_limit=1000``, since the run's reset edges fail first)::
 
-    cycle 4075: image at offset 2: 2 beats and 0 prompts taken, handshakes shut at the end, expected: traffic unchanged
-    ERROR cycle 4075: image at offset 2: traffic changed by an ignored request: 2 beats and 0 prompts taken, 40 and 0 without it
-    ERROR cycle 5860: both at offset 3: traffic changed by an ignored request: 1 beats and 1 prompts taken, 40 and 40 without it
+    cycle 16827: image at offset 2: 2 beats and 0 prompts taken, handshakes shut at the end, expected: traffic unchanged
+    ERROR cycle 16827: image at offset 2: traffic changed by an ignored request: 2 beats and 0 prompts taken, 40 and 0 without it
+    ERROR cycle 18612: both at offset 3: traffic changed by an ignored request: 1 beats and 1 prompts taken, 40 and 40 without it
 
 Scratch copies of the fixed memory test showed the other checks failing: one
 that shuts the ports an edge late (``a handshake open at edge R + 4, after
@@ -93,7 +94,7 @@ next 300 edges each time.
 ==========================================  ============================================
 RTL                                         Prompts taken without images
 ==========================================  ============================================
-release 1.2                                 2,047
+release 1.2                                 2,047 on every edge, 2,046 with gaps
 2786e39 (ready from a count three edges     2,048 on every edge, 2,047 with gaps
 old)
 9c199cc (merged)                            2,048 in all three patterns
