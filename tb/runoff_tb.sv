@@ -12,18 +12,27 @@ module runoff_tb;
   localparam int RESET_EDGES = 16;
   localparam int MID_RESET_EDGES = 10;
   // Outputs are judged only after four edges of the first reset, because a
-  // netlist starts from a random state. Every port is registered, so the
-  // first edge after a later fall of rst_n may still complete a transfer.
+  // netlist starts from a random state. Later resets are judged from their
+  // first edge.
   localparam int ARM_EDGES = 4;
-  localparam int SETTLE_EDGES = 1;
   localparam int HOLD_EDGES = 4;
+  localparam int PROMPT_ENTRIES = 2048;
+  localparam int PROMPT_READY_ENTRIES = 2047;
+  localparam int RAY_LEAD_ROWS = 52;
+  localparam int BINS = 16;
+  localparam int VIEW_BEATS = SIDE * SIDE / 2;
   localparam longint QUIET_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 200000;
-  localparam int ERROR_LIMIT = 10;
   localparam int DRAIN_EDGES = 500;
   localparam longint MBIST_CYCLES = 30720;
   localparam longint MBIST_SLACK = 280;
   localparam int MBIST_REQUEST_EDGES = 1000;
+  localparam int IDLE_EDGES = 60;
+  localparam int RACE_OFFSETS = 7;
+  localparam int RACE_WINDOW = 40;
+  localparam int RACE_FIRST_TEST_OFFSET = 4;
+  localparam int FILL_HOLD_EDGES = 300;
+  localparam int FILL_LIMIT_EDGES = 5000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW = 1;
@@ -137,6 +146,14 @@ module runoff_tb;
   bit rat_pending = 1'b0;
   logic [32:0] rat_pending_word = '0;
   bit ports_closed = 1'b0;
+  int race_image [RACE_WINDOW];
+  int race_prompt [RACE_WINDOW];
+  bit race_open [RACE_WINDOW];
+  bit busy_edge = 1'b0;
+  int prompts_held_peak = 0;
+  int held_previous = 0;
+  logic done_previous = 1'b0;
+  logic fail_previous = 1'b0;
   bit mbist_allowed = 1'b0;
   bit mbist_seen_done = 1'b0;
   longint mbist_done_cycle = 0;
@@ -145,6 +162,7 @@ module runoff_tb;
   int errors = 0;
   bit finished = 1'b0;
   int seed = 1;
+  int error_limit = 10;
   int sram_errors_seen = 0;
   bit sram_models_counted = 1'b0;
 
@@ -182,7 +200,7 @@ module runoff_tb;
       return;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= ERROR_LIMIT)
+    if (errors >= error_limit)
       finish_bench();
   endtask
 
@@ -249,6 +267,7 @@ module runoff_tb;
     bit packet_open;
     bit in_view;
     int packet_beats;
+    int view_beats;
     logic [127:0] head;
     logic [131:0] word;
     int t_value;
@@ -265,6 +284,7 @@ module runoff_tb;
     packet_open = 1'b0;
     in_view = 1'b0;
     packet_beats = 0;
+    view_beats = 0;
     head = '0;
     view_total = 0;
     for (int b = 0; b < image_total; b++) begin
@@ -290,6 +310,7 @@ module runoff_tb;
           packet_open = 1'b0;
         end
       end else begin
+        // frame views by count, reading tlast only on packet beats
         packet_open = 1'b0;
         if (!in_view) begin
           if (view_total == MAX_VIEWS) begin
@@ -308,8 +329,10 @@ module runoff_tb;
           view_mask[view_total] = mask;
           view_t[view_total] = t_current;
           view_s[view_total] = s_current;
+          view_beats = 0;
         end
-        if (word[129]) begin
+        view_beats++;
+        if (view_beats == VIEW_BEATS) begin
           in_view = 1'b0;
           view_last_beat[view_total] = b;
           view_total++;
@@ -484,10 +507,47 @@ module runoff_tb;
     ratio_index++;
   endtask
 
+  function automatic bit starts_view(input int index);
+    for (int v = 0; v < view_total; v++)
+      if (view_first_beat[v] == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Count the prompt entries that the block can have used, from the image
+  // beats taken since reset. Ray y of a view needs its input rows up to
+  // y + 51, so a ray's entries are usable only once 52 + y rows have arrived.
+  // Packet beats inside a view count as image beats, which only raises the
+  // bound.
+  function automatic int prompts_usable();
+    int usable;
+    int beats;
+    int rays;
+    int lanes;
+    usable = 0;
+    for (int v = 0; v < view_total; v++) begin
+      lanes = 0;
+      for (int l = 0; l < LANES; l++)
+        lanes += int'(view_mask[v][l]);
+      beats = image_index - view_first_beat[v];
+      if (image_index > view_last_beat[v])
+        rays = SIDE;
+      else if (beats > 0)
+        rays = beats / (SIDE / 2) - (RAY_LEAD_ROWS - 1);
+      else
+        rays = 0;
+      if (rays > SIDE)
+        rays = SIDE;
+      if (rays > 0)
+        usable += rays * BINS * lanes;
+    end
+    return usable;
+  endfunction
+
   // monitor every edge
   always @(posedge clk) begin
     bit closed;
-    bit settling;
+    int usable;
     bit image_fire;
     bit prompt_fire;
     bit ratio_fire;
@@ -504,15 +564,18 @@ module runoff_tb;
       end
       if (reset_low_edges > ARM_EDGES)
         armed = 1'b1;
-      settling = !rst_n && reset_low_edges <= SETTLE_EDGES;
-      closed = (!rst_n && reset_low_edges > SETTLE_EDGES) || (rst_n && release_edges <= HOLD_EDGES);
+      closed = !rst_n || release_edges <= HOLD_EDGES;
 
       image_fire = img_tvalid && img_tready;
       prompt_fire = prm_tvalid && prm_tready;
       ratio_fire = rat_tvalid && rat_tready;
+      busy_edge = image_fire && prompt_fire && ratio_fire;
 
       if (armed && closed) begin
-        // hold every handshake off during reset
+        // hold every handshake off during reset, from the first low edge on
+        if (!rst_n && (image_fire || prompt_fire || ratio_fire))
+          report_error($sformatf("transfer at edge %0d of reset: image beat %0d, prompt %0d, ratio %0d",
+                                 reset_low_edges, image_fire, prompt_fire, ratio_fire));
         if (img_tready || prm_tready || rat_tvalid) begin
           if (rst_n)
             report_error($sformatf("handshake open %0d edges after rst_n rose: img_tready %0d prm_tready %0d rat_tvalid %0d",
@@ -522,9 +585,10 @@ module runoff_tb;
                                    reset_low_edges, img_tready, prm_tready, rat_tvalid));
         end
         rat_pending = 1'b0;
+        held_previous = 0;
       end else if (armed) begin
         // keep a stalled ratio stable
-        if (rat_pending && !settling && rst_n) begin
+        if (rat_pending) begin
           if (!rat_tvalid)
             report_error($sformatf("rat_tvalid fell before the ratio at %s was taken", locate(ratio_index)));
           else if ({rat_tlast, rat_tdata} !== rat_pending_word)
@@ -545,8 +609,22 @@ module runoff_tb;
         end
         if (ratio_fire)
           check_ratio();
+
+        // Bound the prompt entries held, from below, by those taken less
+        // those usable. prm_tready after an edge may be 1 only if at most
+        // PROMPT_READY_ENTRIES were held after that edge.
+        if (prm_tready && held_previous > PROMPT_READY_ENTRIES)
+          report_error($sformatf("prm_tready 1 with at least %0d prompt entries held after the edge before, above %0d",
+                                 held_previous, PROMPT_READY_ENTRIES));
+        usable = prompts_usable();
+        if (prompt_index - usable > PROMPT_ENTRIES && prompt_index - usable > prompts_held_peak)
+          report_error($sformatf("the block holds at least %0d prompt entries, above %0d: %0d taken, at most %0d usable after %0d image beats",
+                                 prompt_index - usable, PROMPT_ENTRIES, prompt_index, usable, image_index));
+        if (prompt_index - usable > prompts_held_peak)
+          prompts_held_peak = prompt_index - usable;
+        held_previous = prompt_index - usable;
         if (measure_hold && img_tvalid && !img_tready && image_index > 0) begin
-          if (image_words[image_index][128] || image_words[image_index - 1][128] || image_words[image_index - 1][129])
+          if (image_words[image_index][128] || image_words[image_index - 1][128] || starts_view(image_index))
             boundary_held_cycles++;
           else
             image_held_cycles++;
@@ -558,8 +636,14 @@ module runoff_tb;
                                  img_tready, prm_tready, rat_tvalid));
       end
 
-      // check the memory test flags
-      if (armed && !settling) begin
+      // Check the memory test flags. A reset clears them with no edge stated,
+      // so on its first edge they may only fall.
+      if (armed && !rst_n && reset_low_edges == 1) begin
+        if (mbist_done && !done_previous)
+          report_error("mbist_done rose during reset");
+        if (mbist_fail && !fail_previous)
+          report_error("mbist_fail rose during reset");
+      end else if (armed) begin
         if (mbist_fail)
           report_error("mbist_fail is set");
         if (mbist_done && !mbist_allowed)
@@ -571,6 +655,8 @@ module runoff_tb;
           mbist_done_cycle = cycle;
         end
       end
+      done_previous = mbist_done;
+      fail_previous = mbist_fail;
 
       // report SRAM check failures
       if (runoff_tb_pkg::sram_errors > sram_errors_seen) begin
@@ -723,6 +809,7 @@ module runoff_tb;
       $display("image source held back for %0d cycles inside views and %0d at packets and view starts",
                image_held_cycles, boundary_held_cycles);
     $display("cycle %0d: all %0d ratios checked, drain quiet for %0d cycles", cycle, ratio_total, DRAIN_EDGES);
+    $display("prompt entries held: at least %0d at the peak, against %0d", prompts_held_peak, PROMPT_ENTRIES);
     finish_bench();
   endtask
 
@@ -787,16 +874,42 @@ module runoff_tb;
     final_drain();
   endtask
 
+  // Drop rst_n a given fraction of the period before an edge, in the period
+  // after an edge at which all three streams moved.
+  task automatic drop_reset_when_busy(input real lead);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.05ns);
+    end while (!busy_edge);
+    #((0.95 - lead) * period_ns * 1ns);
+    rst_n = 1'b0;
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
+    $display("cycle %0d: rst_n falls %0.2f of a period before edge %0d, all streams busy at the edge before (beat %0d, prompt %0d, ratio %0d)",
+             cycle, lead, cycle + 1, image_index, prompt_index, ratio_index);
+  endtask
+
   task automatic run_reset();
+    real phases [5] = '{0.75, 0.1, 0.25, 0.5, 0.9};
     start_case("reset_pre", 1'b0);
     while (image_index < 10000 || ratio_index == 0)
       tick(1);
     $display("cycle %0d: reset in traffic at beat %0d, prompt %0d, ratio %0d", cycle, image_index, prompt_index,
              ratio_index);
-    rst_n = 1'b0;
-    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
-    tick(MID_RESET_EDGES);
-    $display("cycle %0d: %0d ratios of reset_pre matched before the reset", cycle, ratio_index);
+
+    // reset at each phase, restarting the first case in between
+    foreach (phases[n]) begin
+      if (n > 0) begin
+        restart_sources();
+        rst_n = 1'b1;
+        arm_sram_checks();
+        release_cycle = cycle;
+        $display("cycle %0d: rst_n released, %s restarted", cycle, case_name);
+      end
+      drop_reset_when_busy(phases[n]);
+      tick(MID_RESET_EDGES);
+      $display("cycle %0d: %0d ratios of %s matched before the reset", cycle, ratio_index, case_name);
+    end
+
     load_case("reset", 1'b0);
     image_limit = image_total;
     prompt_limit = prompt_total;
@@ -866,10 +979,179 @@ module runoff_tb;
     $display("cycle %0d: lowering mbist_start with the block idle", cycle);
     mbist_start = 1'b0;
     tick(200);
+
+    // Request the test again with the block idle, and start both streams at
+    // the last offset that must leave the traffic unchanged.
+    $display("cycle %0d: raising mbist_start again, streams from offset %0d", cycle, RACE_FIRST_TEST_OFFSET - 1);
+    mbist_start = 1'b1;
+    tick(RACE_FIRST_TEST_OFFSET - 1);
     $display("cycle %0d: sending the remaining views", cycle);
     image_limit = image_total;
     prompt_limit = prompt_total;
+
+    // An ignored request is not remembered, so the block must stay open once idle.
+    wait_ratios(ratio_total);
+    tick(100);
+    if (!img_tready || !prm_tready)
+      report_error($sformatf("handshakes shut with the block idle after the views: img_tready %0d prm_tready %0d",
+                             img_tready, prm_tready));
     final_drain();
+  endtask
+
+  // Reset with both sources off and leave the block idle. The offsets of a
+  // race count from the last edge of the idle time.
+  task automatic reset_idle();
+    image_enable = 1'b0;
+    prompt_enable = 1'b0;
+    mbist_start = 1'b0;
+    mbist_allowed = 1'b0;
+    runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_OFF;
+    reset_block(RESET_EDGES);
+    tick(IDLE_EDGES);
+  endtask
+
+  // Send prompts without images, with the source's valid at 1 on every
+  // edge, on every other edge or with random gaps. Exactly PROMPT_ENTRIES
+  // must be taken, and prm_tready must then stay 0, since no ratio can be
+  // made.
+  task automatic fill_prompts(input int spacing);
+    int edges;
+    string pattern;
+    reset_idle();
+    gaps = spacing < 0;
+    edges = 0;
+    while (prompt_index < PROMPT_ENTRIES && edges < FILL_LIMIT_EDGES) begin
+      prompt_enable = spacing <= 0 || edges % (spacing + 1) == 0;
+      tick(1);
+      edges++;
+    end
+    prompt_enable = 1'b1;
+    if (spacing < 0)
+      pattern = "random gaps";
+    else if (spacing > 0)
+      pattern = "valid on every other edge";
+    else
+      pattern = "valid on every edge";
+    $display("cycle %0d: prompts without images, %s: %0d taken in %0d edges, prm_tready %0d", cycle, pattern,
+             prompt_index, edges, prm_tready);
+    repeat (FILL_HOLD_EDGES) begin
+      tick(1);
+      if (prm_tready)
+        report_error($sformatf("prm_tready 1 with %0d prompts held and no image", prompt_index));
+    end
+    if (prompt_index != PROMPT_ENTRIES)
+      report_error($sformatf("prompts without images: %0d taken, expected exactly %0d", prompt_index, PROMPT_ENTRIES));
+    else
+      $display("cycle %0d: no prompt taken in the %0d edges after the last", cycle, FILL_HOLD_EDGES);
+    prompt_enable = 1'b0;
+    gaps = 1'b0;
+  endtask
+
+  // Run one race. After reset and the idle time, mbist_start rises a quarter
+  // period after edge E, so the synchronizer takes it at edge R = E + 1. The
+  // chosen streams raise their valids at the falling edge after edge
+  // E + offset, so their first edge with valid at 1 is R + offset. A request
+  // is taken only if both valids are 0 at edges R + 1 to R + 3, so offsets 0
+  // to 3 leave the traffic unchanged, and from offset 4 on the test starts
+  // at edge R + 3 and both readies are 0 from edge R + 4 on. The race records
+  // the ports for RACE_WINDOW edges from edge R + offset.
+  task automatic race(input int ports, input int offset, input bit request, input bit runs);
+    reset_idle();
+    if (request) begin
+      $display("cycle %0d: mbist_start rises, streams from offset %0d", cycle, offset);
+      mbist_start = 1'b1;
+    end else begin
+      $display("cycle %0d: no request, streams from offset %0d", cycle, offset);
+    end
+    if (runs) begin
+      mbist_allowed = 1'b1;
+      runoff_tb_pkg::sram_check = runoff_tb_pkg::SRAM_CHECK_MARCH;
+    end
+    for (int k = 0; k < offset; k++) begin
+      if (runs && k >= RACE_FIRST_TEST_OFFSET && (img_tready || prm_tready || rat_tvalid))
+        report_error($sformatf("a handshake open at edge R + %0d, after the memory test started", k));
+      tick(1);
+    end
+    image_enable = ports[0];
+    prompt_enable = ports[1];
+    for (int k = 0; k < RACE_WINDOW; k++) begin
+      race_open[k] = img_tready || prm_tready || rat_tvalid;
+      tick(1);
+      race_image[k] = image_index;
+      race_prompt[k] = prompt_index;
+    end
+    image_enable = 1'b0;
+    prompt_enable = 1'b0;
+  endtask
+
+  // Race the memory test request against the streams at every offset, at
+  // each port alone and at both, after a race without a request at each.
+  task automatic run_mbist_race();
+    string names [4] = '{"", "image", "prompt", "both"};
+    int base_image [4][RACE_WINDOW];
+    int base_prompt [4][RACE_WINDOW];
+    bit runs;
+    bit changed;
+    string outcome;
+    load_case("reset", 1'b1);
+    image_limit = image_total;
+    prompt_limit = prompt_total;
+
+    fill_prompts(0);
+    fill_prompts(1);
+    fill_prompts(-1);
+
+    // record each port set without a request
+    for (int ports = 1; ports <= 3; ports++) begin
+      race(ports, 0, 1'b0, 1'b0);
+      for (int k = 0; k < RACE_WINDOW; k++) begin
+        base_image[ports][k] = race_image[k];
+        base_prompt[ports][k] = race_prompt[k];
+      end
+      $display("cycle %0d: %s without a request: %0d beats and %0d prompts taken in %0d edges", cycle, names[ports],
+               race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1], RACE_WINDOW);
+      if ((ports[0] && race_image[RACE_WINDOW - 1] == 0) || (ports[1] && race_prompt[RACE_WINDOW - 1] == 0))
+        report_error($sformatf("%s without a request: a stream took nothing", names[ports]));
+    end
+
+    // race the request at every offset
+    for (int ports = 1; ports <= 3; ports++) begin
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        runs = offset >= RACE_FIRST_TEST_OFFSET;
+        race(ports, offset, 1'b1, runs);
+        changed = 1'b0;
+        for (int k = 0; k < RACE_WINDOW; k++)
+          if (race_image[k] != base_image[ports][k] || race_prompt[k] != base_prompt[ports][k])
+            changed = 1'b1;
+        outcome = runs ? "the test runs" : "traffic unchanged";
+        $display("cycle %0d: %s at offset %0d: %0d beats and %0d prompts taken, handshakes %0s at the end, expected: %s",
+                 cycle, names[ports], offset, race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1],
+                 race_open[RACE_WINDOW - 1] ? "open" : "shut", outcome);
+        if (runs) begin
+          if (race_image[RACE_WINDOW - 1] != 0 || race_prompt[RACE_WINDOW - 1] != 0)
+            report_error($sformatf("%s at offset %0d: %0d beats and %0d prompts taken, then lost to the memory test",
+                                   names[ports], offset, race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1]));
+          for (int k = 0; k < RACE_WINDOW; k++)
+            if (race_open[k]) begin
+              report_error($sformatf("%s at offset %0d: a handshake open at edge R + %0d, after the memory test started",
+                                     names[ports], offset, offset + k));
+              break;
+            end
+        end else if (changed) begin
+          report_error($sformatf("%s at offset %0d: traffic changed by an ignored request: %0d beats and %0d prompts taken, %0d and %0d without it",
+                                 names[ports], offset, race_image[RACE_WINDOW - 1], race_prompt[RACE_WINDOW - 1],
+                                 base_image[ports][RACE_WINDOW - 1], base_prompt[ports][RACE_WINDOW - 1]));
+        end
+      end
+    end
+
+    // reopen the ports after the last test with a reset
+    reset_idle();
+    if (!img_tready || !prm_tready)
+      report_error($sformatf("handshakes shut after the reset that ended a memory test: img_tready %0d prm_tready %0d",
+                             img_tready, prm_tready));
+    $display("cycle %0d: every race done, handshakes open after the last reset", cycle);
+    finish_bench();
   endtask
 
   // choose the run
@@ -877,6 +1159,7 @@ module runoff_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($urandom(seed));
     $display("runoff_tb: test %s, clock period %0.3f ns", test_name, period_ns);
     case (test_name)
@@ -912,6 +1195,7 @@ module runoff_tb;
       "reset": run_reset();
       "mbist": run_mbist();
       "mbist_mid": run_mbist_mid();
+      "mbist_race": run_mbist_race();
       default: begin
         report_error($sformatf("unknown test '%s'", test_name));
         finish_bench();
