@@ -111,6 +111,8 @@ SYNTH_TOP := $(BUILD)/synth/$(TOP)/$(TOP).v
 # rebuild (the start, below)
 LANE_FINAL := $(BUILD)/start/build/$(LANE)
 LANE_SLOW_LIB := $(LANE_FINAL)/$(LANE)_slow.lib
+LANE_FINAL_LEF := $(LANE_FINAL)/$(LANE).lef
+LANE_FINAL_VIEWS := $(LANE_FINAL_LEF) $(foreach corner,slow typical fast,$(LANE_FINAL)/$(LANE)_$(corner).lib)
 
 synth: synth-lane synth-top
 synth-lane: $(SYNTH_LANE)
@@ -180,8 +182,7 @@ $(LANE_RESULTS)/$(LANE)_%.lib: $(call sources,flow/common/timing_view.tcl constr
 	$(call layout,flow/common/timing_view.tcl,$(LANE),$(LANE_RESULTS)/logs/timing_view_$*.log,$(LANE_LAYOUT_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$*)
 
 LANE_VIEWS := $(LANE_LEF) $(foreach corner,slow typical fast,$(LANE_RESULTS)/$(LANE)_$(corner).lib)
-LANE_FINAL_LEF := $(LANE_FINAL)/$(LANE).lef
-LANE_FINAL_VIEWS := $(LANE_FINAL_LEF) $(foreach corner,slow typical fast,$(LANE_FINAL)/$(LANE)_$(corner).lib)
+
 
 # Release 1.2, the start of the top's functional ECO, rebuilt whole (lane
 # and top) by that release's own Makefile and scripts, fetched through git
@@ -206,7 +207,8 @@ start: $(START_TOP)/final.odb
 # the new synthesis are copied in, placed beside their loads and routed,
 # then the post-route repair and the final views follow as in the flow
 TOP_REPAIR_ENV := $(TOP_LAYOUT_ENV) CORNERS="slow fast"
-ECO_LIBERTY := $(LIB_SLOW) $(LANE_SLOW_LIB)
+# The layout swaps flavours beyond those of synthesis, the SLVT flops among them
+ECO_LIBERTY := $(LIB_SLOW) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(LANE_SLOW_LIB)
 $(TOP_RESULTS)/8_droute.odb: $(call sources,flow/top/function_eco.tcl scripts/eco_patch.py flow/top/settings.tcl \
   flow/common/setup.tcl flow/common/report.tcl tools/layout_hooks.tcl flow/grade.mk) $(START_TOP)/final.odb $(SYNTH_TOP)
 	$(call layout,flow/top/function_eco.tcl,$(TOP),$(TOP_RESULTS)/logs/function_eco.log,\
