@@ -147,3 +147,109 @@ Second review
        analysis uses those positions as its sources, and M8 and M9 are a
        dense mesh of 2 µm straps.
      - top's IR analysis in its whole sign-off run (1.44% VDD, 1.51% VSS)
+
+Release 1.3
+-----------
+
+A review of the top's RTL against the interface, with short simulations of
+each case, found three places where release 1.2 did not do what the
+interface says and one outcome that it left open (F1 to F4). Each has a run
+of the testbench that fails on release 1.2's RTL and passes on release
+1.3's; ``runs/function_eco.rst`` keeps the failing lines. The fixes change
+what the memory test's start looks like at the ports, so the change was
+reviewed in turn by a reviewer who had no part in it and was given only the
+requirements, the plan and the change (C1 to C5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``mbist_start`` rises between edges 76 and 77 and both valids rise
+       just after edge 78. The block takes a beat and a prompt at edges 79
+       and 80, starts the test from edge 80 and drops all four transfers:
+       the test's accept read an idle flag two edges old while both readies
+       were still 1.
+     - serious
+     - The request is taken only when both valids are 0 at edges R + 1 to
+       R + 3 as well as the block idle, so no transfer can happen from the
+       accepting edge on. Otherwise it is ignored and the traffic goes on
+       unchanged (interface, Memory test).
+     - ``mbist_race`` run: stream start at offsets 0 to 6 at each port
+       alone and at both, against the same traffic without a request
+   * - F2
+     - ``rst_n`` falls 0.25 ns before an edge with all streams busy. A beat,
+       a prompt and a ratio are taken at that edge, because the three
+       handshake registers cleared synchronously. The bench excused the
+       edge.
+     - serious
+     - The registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid``
+       are cleared asynchronously by the reset synchronizer's output. The
+       bench's edge excuse is removed.
+     - ``reset`` run: falls at five phases of the period in mid-traffic,
+       and every run checks every edge at which ``rst_n`` is low
+   * - F3
+     - After reset, prompts without images: 2,047 are taken, not 2,048.
+     - moderate
+     - The FIFO flags room for three, two and one more entries, and the
+       port takes the flag that matches the prompts its count has not seen
+       (see C1).
+     - ``mbist_race`` run (fills with no gaps, every other edge and random
+       gaps), and a bound of 2,048 held entries checked in every run
+   * - F4
+     - A view whose ``img_tlast`` comes early, late or not at all has no
+       specified outcome. In release 1.2 an early one shifted the next
+       view, and a missing one hung the image port.
+     - serious
+     - Views are framed by a count of 8,192 image beats, and ``img_tlast``
+       is read only on configuration beats, so a misplaced one changes
+       nothing and no reset is needed (interface, Image stream).
+     - ``config`` run, with ``img_tlast`` early, late and missing in three
+       of its views
+   * - C1
+     - Prompts with gaps: valid at edges 1 to 2,045, low at 2,046 and
+       2,047, high at 2,048, low at 2,049 and 2,050, then high. The FIFO
+       stops at 2,046 entries, because the ready read a count three edges
+       old.
+     - serious
+     - The fix of F3 above. A scratch bench with continuous, gapped and
+       random sources filled to 2,048 in every case (2,048, 2,046, 2,047
+       and 2,047 before).
+     - ``mbist_race`` run, fills every other edge and with random gaps
+   * - C2
+     - The three handshake outputs now fall at a time set by ``rst_n``,
+       not by ``clk``, so a neighbour in another reset could see a split
+       handshake.
+     - moderate
+     - The interface asks the sources and the sink to take the same reset
+       as the block, as AXI4-Stream expects.
+     - interface, Reset
+   * - C3
+     - The new clears follow the synchronizer, which no test pin
+       overrides.
+     - minor
+     - None in the RTL. In shift the tester holds ``rst_n`` high, so the
+       synchronizer stays released and the clears stay off. Listed as a
+       weakness.
+     - scan shift simulation of every chain
+   * - C4
+     - The interface's two clock periods from a fall of ``rst_n`` to closed
+       ports did not count the clears' own path and the neighbour's input
+       budget.
+     - moderate
+     - The interface allows three clock periods and says that the clears'
+       path is not timed.
+     - interface, Reset
+   * - C5
+     - The memory test's idle condition gave no edge, so a testbench could
+       not predict a ratio taken at edge R + 2.
+     - moderate
+     - The condition is stated at edge R + 1 in port terms.
+     - interface, Memory test. No run takes the last ratio at edge R + 1
+       or R + 2.
+
