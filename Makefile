@@ -395,23 +395,23 @@ signoff_run = "signoff run $(call grade_config,$(1),$(firstword $(subst :, ,$(2)
 # that it equals release 1.2's
 start_run = "signoff run $(call grade_config,$(TOP),$(firstword $(subst :, ,$(1)))).toml -D top_results=$(START_TOP) --only timing,placement,routing -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-start/$(firstword $(subst :, ,$(1)))"
 
-# Sign-off steps in two waves. The lane's runs, the start's and the light
-# checks go first, then the top's runs, which read the lane's reports,
-# beside the gate-level simulations and the power ratios. The steps of a
-# wave run side by side: a top run takes up to 14 GB and the power ratios
-# up to 10 GB of the machine's 47.
+# Sign-off steps in waves. The lane's runs, the start's and the
+# gate-level simulations go first, then the top's runs, which read the
+# lane's reports, beside the power ratios. The steps of a wave run side by
+# side: a top run takes up to 14 GB and the power ratios up to 10 GB of the
+# machine's 47.
 SIGNOFF_WAVE_1 := \
   $(foreach grade,$(GRADES),$(call signoff_run,$(LANE),$(grade)) $(call start_run,$(grade))) \
   "scripts/scan_shift.py --top $(LANE) $(LANE_FINAL)/final.v" \
   "scripts/scan_shift.py --top $(TOP) $(TOP_RESULTS)/final.v $(LANE_FINAL)/final.v" \
   "scripts/shares.py $(LANE_FINAL)/final.v" \
   "scripts/shares.py $(TOP_RESULTS)/final.v" \
-  "python3 model/wordlength.py"
-SIGNOFF_WAVE_2 := \
-  $(foreach grade,$(GRADES),$(call signoff_run,$(TOP),$(grade))) \
+  "python3 model/wordlength.py" \
   "LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
   "LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh \
-    && EXPECT_FAIL=1 SRAM_MODEL=sim/fakeram_256x64_stuck.sv LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh" \
+    && EXPECT_FAIL=1 SRAM_MODEL=sim/fakeram_256x64_stuck.sv LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh"
+SIGNOFF_WAVE_2 := \
+  $(foreach grade,$(GRADES),$(call signoff_run,$(TOP),$(grade))) \
   "$(foreach grade,$(GRADES),PERIOD=$(lastword $(subst :, ,$(grade))) POWER_DIR=$(BUILD)/power/$(firstword $(subst :, ,$(grade))) LANE_NETLIST=$(LANE_FINAL)/final.v LANE_SPEF=$(LANE_FINAL)/final.spef scripts/power_ratios.sh &&) true"
 SIGNOFF_WAVE_3 := \
   "scripts/start_check.py $(RELEASE_1P2) $(foreach grade,$(GRADES),$(firstword $(subst :, ,$(grade))):$(BUILD)/signoff-start/$(firstword $(subst :, ,$(grade)))/report.json)"

@@ -230,6 +230,9 @@ proc eco_add_register {name master near} {
   if {[string match SDF* $master]} {
     lappend ::eco_scan $name
   }
+  if {[string match ICG* $master]} {
+    lappend ::eco_gates $name
+  }
   puts "function eco: add register $name $master"
 }
 
@@ -277,19 +280,36 @@ proc clock_leaves {} {
   return $::clock_leaf_nets
 }
 
+proc gate_clocks {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $::eco_added [$inst getName]] < 0} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 proc eco_connect {name pin net_names} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin]
   set anchor [dict get $::eco_anchor $name]
   set first [lindex $net_names 0]
-  if {$first eq "clock_tree"} {
+  if {$first eq "clock_tree" && [string match ICG* [[$inst getMaster] getName]]} {
+    # a new clock gate takes the clock of the nearest existing gate, whose
+    # branch the tree balanced for the gated registers under it
+    set net [pick_net [gate_clocks] $anchor]
+  } elseif {$first eq "clock_tree"} {
     set net [pick_net [clock_leaves] $anchor]
   } elseif {[regexp {^tie:([01])$} $first -> value]} {
     set tie_master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${name}_${pin}_tie]
     place_near $tie [anchor_location $anchor]
-    set net [eco_net ${name}_${pin}_tie]
+    set net [eco_net ${name}_${pin}_tied]
     [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
     lappend ::eco_added [$tie getName]
   } else {
@@ -416,6 +436,7 @@ set eco_anchor {}
 set eco_data_pin {}
 set eco_replaced {}
 set eco_scan {}
+set eco_gates {}
 set clock_port clk
 remove_fillers
 source $results/function_eco_patch.tcl
@@ -563,6 +584,112 @@ foreach corner $corners {
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 
+# Read the late clock arrival of every register at the slow corner
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 1 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+proc module_of {name} {
+  set module ""
+  regexp {^(.*)\.[^.]*$} [regsub {\$.*$} $name ""] -> module
+  return $module
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $cell] $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Balance each new clock gate. While its registers' clock arrives more than
+# 5 ps after the latest of their module's other registers, the gate takes
+# its clock one buffer nearer the root, up to three buffers. It keeps the
+# tap whose arrival lies nearest the module's range.
+proc gated_window {gate} {
+  set gated {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set gated [[$iterm getInst] getName] 1
+    }
+  }
+  set module [module_of [lindex [dict keys $gated] 0]]
+  set earliest ""
+  set latest ""
+  set gated_latest ""
+  dict for {name arrival} [register_arrivals] {
+    if {[dict exists $gated $name]} {
+      if {$gated_latest eq "" || $arrival > $gated_latest} {
+        set gated_latest $arrival
+      }
+    } elseif {[lsearch -exact $::eco_added $name] < 0 && [string first "$module." $name] == 0} {
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return [list $gated_latest $earliest $latest]
+}
+
+proc move_gate_clock {gate net} {
+  set old [[$gate findITerm CLK] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+  route_nets [list $old $net] $::reports/function_eco_clock_drc.rpt
+  time_checkpoint $::droute_stage $::results/function_eco.spef
+}
+
+foreach gate_name $eco_gates {
+  set gate [$block findInst $gate_name]
+  set taps {}
+  for {set step 0} {$step <= 3} {incr step} {
+    lassign [gated_window $gate] gated_latest earliest latest
+    set clock_net [[$gate findITerm CLK] getNet]
+    puts "function eco: $gate_name clocks its registers at $gated_latest ps from [$clock_net getName],\
+      its module's at $earliest to $latest ps"
+    if {$gated_latest eq "" || $latest eq ""} {
+      break
+    }
+    set off [expr {$gated_latest > $latest ? $gated_latest - $latest : ($gated_latest < $earliest ? $earliest - $gated_latest : 0)}]
+    lappend taps [list $off $clock_net]
+    if {$gated_latest <= $latest + 5 || $step == 3} {
+      break
+    }
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    move_gate_clock $gate [[$driver findITerm A] getNet]
+  }
+  if {[llength $taps] > 0} {
+    set best [lindex [lsort -real -index 0 $taps] 0 1]
+    if {$best ne [[$gate findITerm CLK] getNet]} {
+      move_gate_clock $gate $best
+    }
+    puts "function eco: $gate_name keeps its clock from [$best getName]"
+  }
+}
+
 # Repair the patch alone. Every cell and net that the patch did not touch is
 # held, so that repair sizes and buffers only the new logic and the nets
 # that feed it, and leaves the signed-off rest as it is.
@@ -686,3 +813,45 @@ foreach corner $corners {
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 \
   > $reports/function_eco_paths.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/function_eco_limits.rpt
+
+# Compare the clock arrival of each new or replaced register with the
+# arrivals of the registers of its module and its submodules, at the slow
+# corner
+set patched {}
+foreach name [concat $eco_scan $eco_replaced] {
+  dict set patched $name [module_of $name]
+}
+set module_arrivals {}
+set patched_arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
+    continue
+  }
+  set inst_name [get_full_name $cell]
+  if {[dict exists $patched $inst_name]} {
+    dict set patched_arrivals $inst_name [clock_arrival $pin]
+    continue
+  }
+  foreach module [lsort -unique [dict values $patched]] {
+    if {($module eq "" && [string first . $inst_name] < 0) || ($module ne "" && [string first "$module." $inst_name] == 0)} {
+      set arrival [clock_arrival $pin]
+      if {$arrival ne ""} {
+        dict lappend module_arrivals $module $arrival
+      }
+    }
+  }
+}
+set handle [open $reports/function_eco_clock.rpt w]
+dict for {module arrivals} $module_arrivals {
+  set arrivals [lsort -real $arrivals]
+  puts $handle [format "module %s: %d registers, clock arrival %s to %s ps" [expr {$module eq "" ? "top" : $module}] \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+  dict for {name home} $patched {
+    if {$home eq $module} {
+      puts $handle "  $name [dict get $patched_arrivals $name] ps"
+    }
+  }
+}
+close $handle
+puts "function eco: clock arrivals of the new registers in $reports/function_eco_clock.rpt"
