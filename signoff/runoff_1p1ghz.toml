@@ -20,8 +20,48 @@ top_results = "build/runoff"
 [frozen]
 start = "build/start/build/runoff/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "cells of the functional ECO"
+except = [
+  # Removed: gates and buffers of the changed endpoints' old cones, which
+  # drive nothing once the new cones take their place
+  "_28259_",
+  "_28522_",
+  "_28873_",
+  "_28874_",
+  "_28875_",
+  "_28905_",
+  "_28921_",
+  "_28922_",
+  "_28923_",
+  "_28924_",
+  "_28925_",
+  "rebuffer1385",
+  "rebuffer1387",
+  "rebuffer1388",
+  "rebuffer4665",
+  # Moved: two registers that gain an asynchronous clear, whose wider cell
+  # was legalized beside its old place
+  "prm_tready$_DFF_P_",
+  "u_ratio_unit.u_out.rat_tvalid$_DFF_P_",
+  # Added to the clock tree: the view counter's clock gate and 13 flops,
+  # and the prompt FIFO's two room flags
+  "u_ingress.u_beat_gate.u_icg",
+  "u_ingress.view_beat[0]$_DFF_P_",
+  "u_ingress.view_beat[1]$_DFF_P_",
+  "u_ingress.view_beat[2]$_DFF_P_",
+  "u_ingress.view_beat[3]$_DFF_P_",
+  "u_ingress.view_beat[4]$_DFF_P_",
+  "u_ingress.view_beat[5]$_DFF_P_",
+  "u_ingress.view_beat[6]$_DFF_P_",
+  "u_ingress.view_beat[7]$_DFF_P_",
+  "u_ingress.view_beat[8]$_DFF_P_",
+  "u_ingress.view_beat[9]$_DFF_P_",
+  "u_ingress.view_beat[10]$_DFF_P_",
+  "u_ingress.view_beat[11]$_DFF_P_",
+  "u_ingress.view_beat[12]$_DFF_P_",
+  "u_prompt_fifo.in_room_one$_DFF_P_",
+  "u_prompt_fifo.in_room_two$_DFF_P_",
+]
+reason = "cells of the functional ECO of release 1.3 (runs/function_eco.rst)"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,109 @@
+Functional ECO of the top, release 1.3
+======================================
+
+Release 1.3 fixes four findings in the top's RTL (``doc/design_review.rst``,
+F1 to F4, and C1 from the review of the change) and builds the top as a
+functional ECO of release 1.2's routed database. The lanes are release 1.2's.
+
+The findings on release 1.2
+---------------------------
+
+Each finding has a testbench run that fails on release 1.2's RTL (commit
+cbee919) and passes on release 1.3's. The failing lines of the 1.2 runs, in
+Verilator as sign-off runs them:
+
+F1, memory-test start (``test=mbist_race``)::
+
+  cycle 4033: mbist_start rises, streams from offset 2
+  ERROR cycle 4042: SRAM check: runoff_tb.dut.u_lane3.u_rotbuf.g_bank[0].g_sram[0].u_sram.u_ram:
+    write of column group 0 at address 1, but its row 1 is due in bank 1 at address 0
+
+F2, a transfer with ``rst_n`` low (``test=reset``, the edge excuse removed)::
+
+  cycle 10086: rst_n falls 0.75 of a period before edge 10087, all streams busy at the edge before
+  ERROR cycle 10087: transfer at edge 1 of reset: image beat 1, prompt 1, ratio 1
+  ERROR cycle 10087: handshake open 1 edges into reset: img_tready 1 prm_tready 1 rat_tvalid 1
+
+F3, prompt FIFO depth (``test=mbist_race``, its first part)::
+
+  cycle 3076: prompts without images: 2047 taken in 3000 edges, prm_tready 0
+  ERROR cycle 3376: prompts without images: 2047 taken, expected exactly 2048
+
+F4, misplaced ``img_tlast`` (``test=config``, ``img_tlast`` early in view 0,
+late in view 1 and missing in view 3): the view after each error gives wrong
+ratios, and with ``img_tlast`` missing the image port stops.
+
+The patch
+---------
+
+``make start`` rebuilds release 1.2 from its commit through git, with its own
+Makefile and scripts. The rebuilt top's DEF and netlist are byte for byte
+those of release 1.2's signed-off run (run 3 of e246281, whose layout
+scripts are cbee919's). ``make function-eco`` then patches the new RTL's
+netlist into it (``flow/README.rst``, Functional ECO of the top).
+
+The new netlist differs from the start at 12 endpoints, with 16 new
+registers (the 13-bit view counter and its clock gate, and the FIFO's two
+room flags) and 3 registers that gain an asynchronous clear:
+
+==========================================  ======================================
+Endpoint                                    Change
+==========================================  ======================================
+``u_mbist.state[0]``                        accept only with both streams quiet
+``u_ingress.img_tready``                    asynchronous clear, quiet streams
+``prm_tready``                              asynchronous clear, room flags
+``u_ratio_unit.u_out.rat_tvalid``           asynchronous clear
+``u_ingress.expect_sov``                    view start from the beat count
+``u_prompt_fifo.in_ready``                  room for three entries
+==========================================  ======================================
+
+Trials
+------
+
+The trials ran the stage on release 1.2's routed top at 909 ps, on
+successive RTL and stage versions. Slacks are the layout's own, on
+extracted wires, at SS for setup and FF for hold.
+
+=====  =================================================  ============  ================
+Trial  Change                                             Setup, ps     Cells changed
+=====  =================================================  ============  ================
+b      cone copied once, cells at the centroid of their   -405.8        33, then 184
+       pins; then the flow's post-route repair            -180.4        after repair
+e      new registers at the centroid of the registers     -262.9        131
+       that feed them
+i      view counter beside its readers, ties local;       -408.8        144, then 523
+       then the flow's post-route repair                  after repair  after repair
+k      each new register beside its twin in its module;   +22.7         144, then 1,219
+       then the flow's post-route repair                                after repair
+l      the patch repaired alone, the rest held            +19.7         180
+=====  =================================================  ============  ================
+
+Trial b put the memory test's accept logic, which reads both valid pins, at
+the centroid of its pins, 200 um from the ready registers, with ``x1``
+cells from synthesis driving 25 fF (400 ps slew). Each endpoint now gets its
+own copy of a cone, placed at the endpoint. In trials e and i the new
+registers landed at the wrong end of their module: the view counter at the
+west edge, 170 um from ``expect_sov``, which reads it, and its clock gate
+130 um from its flops (468 ps clock slew). Ties were shared across the die
+(1,082 ps slew on a ``SETN`` pin). In trial k the FIFO's room flags went
+beside ``stored[11]`` on the east side and loaded the count's adder there.
+A new register now goes beside the start register whose input cone shares
+most of its leaves, names breaking ties (the room flags beside
+``in_ready``), else beside one that reads it; each tie is local.
+
+The flow's post-route repair (``common/eco.tcl``), which repairs the whole
+design once anything misses, closed trial k but added 479 cells and resized
+596, most on nets that the patch never touched. The stage now repairs the
+patch alone: every cell and net that the patch did not touch is held
+don't-touch, and repair sizes and buffers only the new logic and the nets
+that feed it, to 10 ps of setup and 3 ps of hold. In trial l that added 35
+buffers and one hold buffer, and the post-route repair stage then found
+nothing to do::
+
+  function eco: patch placed, slow setup -315.3 ps, hold -15.3 ps
+  function eco: patch placed, fast setup 166.9 ps, hold -5.2 ps
+  function eco: 162 cells added, 3 resized, 15 removed, 0 moved, 247 nets rerouted, 0 router violations
+  eco: nothing violates, no change
+
+With release 1.2's own netlist as the new one, the stage found no endpoint
+and changed nothing.
