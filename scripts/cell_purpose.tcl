@@ -275,6 +275,7 @@ set classes {
   "clock tree buffer"
   "clock, lane delay buffer"
   "clock, SRAM leaf buffer"
+  "functional ECO"
   "tie"
   "other"
 }
@@ -322,6 +323,8 @@ foreach inst [$block getInsts] {
     }
   } elseif {[regexp {^remap[0-9]} $name]} {
     set class "setup repair, remapped gate"
+  } elseif {[regexp {^eco_cell_[0-9]+$|_scan_(select|inverter)$} $name]} {
+    set class "functional ECO"
   } elseif {$kind eq "tie"} {
     set class "tie"
   } elseif {[regexp {^_[0-9]+_$|[.$\[/]|^u_|clockgate} $name]} {
