@@ -190,3 +190,38 @@ def read_liberty(paths, cache_dir=None):
         with open(cache, "wb") as handle:
             pickle.dump((paths, cells), handle)
     return cells
+
+
+def scan_multiplexer(d_net, drivers, cells, ports, enable="scan_en"):
+    """The scan input of a flop without a scan twin, when its data pin comes
+    from an AO22 that selects one input with the scan enable and the other
+    with its inverse; None otherwise. drivers maps a net to (cell, name,
+    pin, pins) and ports maps an input port to itself."""
+
+    def source(net):
+        inversions = 0
+        for _ in range(100):
+            if net in ports:
+                return net, inversions
+            if net not in drivers:
+                return None
+            cell, _, pin, pins = drivers[net]
+            function = cells[cell].function.get(pin, "")
+            if function not in ("A", "!A", "(!A)"):
+                return None
+            inversions += function != "A"
+            net = pins["A"][0]
+        return None
+
+    if d_net not in drivers:
+        return None
+    cell, _, pin, pins = drivers[d_net]
+    if cells[cell].function.get(pin, "").replace(" ", "") != "(A1*A2)+(B1*B2)":
+        return None
+    for select, data, other in (("A1", "A2", "B1"), ("A2", "A1", "B2"), ("B1", "B2", "A1"), ("B2", "B1", "A2")):
+        selected = source(pins[select][0])
+        unselected = source(pins[other][0])
+        if selected == (enable, 0) or (selected and selected[0] == enable and selected[1] % 2 == 0):
+            if unselected and unselected[0] == enable and unselected[1] % 2 == 1:
+                return pins[data][0]
+    return None

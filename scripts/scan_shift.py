@@ -63,6 +63,24 @@ class Tracer:
         self.drivers[module.name] = table
         return table
 
+    def multiplexed(self, module, inputs):
+        """The scan input behind the multiplexer on a flop's data pin, if any."""
+        drivers = {}
+        for net, entry in self.driver_table(module).items():
+            if entry[0] == "cell":
+                _, cell, name, pin = entry
+                drivers[net] = (cell, name, pin, self.instance_pins(module)[name])
+        ports = {name: name for name, direction in module.direction.items() if direction == "input"}
+        d_net = inputs.get("D", [None])[0]
+        return netlist.scan_multiplexer(d_net, drivers, self.cells, ports)
+
+    def instance_pins(self, module):
+        if not hasattr(self, "pins_of"):
+            self.pins_of = {}
+        if module.name not in self.pins_of:
+            self.pins_of[module.name] = {name: pins for cell, name, pins in module.instances}
+        return self.pins_of[module.name]
+
     def trace(self, module, net):
         """Return (input port bit, flops, inversions) of the chain that ends on net."""
         table = self.driver_table(module)
@@ -103,6 +121,12 @@ class Tracer:
                 flops += 1
                 inversions += pin == "QN"
                 net = inputs["SI"][0]
+            elif self.cells[cell].kind == "flop" and self.multiplexed(module, inputs):
+                # a flop without a scan twin, behind a scan multiplexer
+                self.visited[module.name].add(name)
+                flops += 1
+                inversions += pin == "QN"
+                net = self.multiplexed(module, inputs)
             elif function in ("A", "!A", "(!A)"):
                 inversions += function != "A"
                 net = inputs["A"][0]
@@ -220,9 +244,10 @@ def main():
     # Find scan flops that no chain reaches
     for name, module in modules.items():
         scan_flops = {instance for cell, instance, pins in module.instances
-                      if cell in cells and cells[cell].kind == "flop" and "SI" in pins}
+                      if cell in cells and cells[cell].kind == "flop"
+                      and ("SI" in pins or tracer.multiplexed(module, pins))}
         plain_flops = [instance for cell, instance, pins in module.instances
-                       if cell in cells and cells[cell].kind == "flop" and "SI" not in pins]
+                       if cell in cells and cells[cell].kind == "flop" and instance not in scan_flops]
         lost = scan_flops - tracer.visited[name]
         log(f"{name}: {len(scan_flops)} scan flops, {len(lost)} on no chain, {len(plain_flops)} without scan")
         if lost:

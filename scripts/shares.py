@@ -107,9 +107,17 @@ def main():
 
     # Count flops that are not scan flops. Before the swap, count those
     # that have no scan twin of the same drive instead.
-    scan = [name for cell, name, pins in flops if "SI" in pins]
+    # A flop without a scan twin behind a scan multiplexer counts as a scan
+    # flop, as the functional ECO builds for registers with a clear
+    ports = {port: port for port, direction in top.direction.items() if direction == "input"}
+    multiplexed = {name for cell, name, pins in flops if "SI" not in pins
+                   and netlist.scan_multiplexer(aliases.get(pins.get("D", [None])[0], pins.get("D", [None])[0]),
+                                                drivers, cells, ports)}
+    scan = [name for cell, name, pins in flops if "SI" in pins or name in multiplexed]
+    if multiplexed:
+        log(f"flops behind a scan multiplexer: {' '.join(sorted(multiplexed))}")
     if scan:
-        plain = [(cell, name) for cell, name, pins in flops if "SI" not in pins]
+        plain = [(cell, name) for cell, name, pins in flops if "SI" not in pins and name not in multiplexed]
         rule = "not scan flops"
     else:
         plain = [(cell, name) for cell, name, pins in flops
