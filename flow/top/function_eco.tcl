@@ -61,7 +61,7 @@ proc eco_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block [escaped [plain $name]]]
   }
   return $net
 }
@@ -123,6 +123,16 @@ proc pick_net {names anchor} {
   return $best
 }
 
+# New instances take the escaped form of a bracketed name, as the netlist
+# reader gives the start's, so that the DEF and the parasitics name them alike
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
 proc eco_renamed {start_name new_name} {
   puts "function eco: register $start_name keeps its name, renamed $new_name in the new netlist"
 }
@@ -146,12 +156,12 @@ proc eco_replace_register {name master} {
     dict set nets $pin [[$old findITerm $pin] getNet]
   }
   odb::dbInst_destroy $old
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
   place_near $inst $location
   [$inst findITerm CLK] connect [dict get $nets CLK]
   [$inst findITerm QN] connect [dict get $nets QN]
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name}_scan_inverter]
-  set select [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_R] ${name}_scan_select]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] [escaped ${name}_scan_inverter]]
+  set select [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_R] [escaped ${name}_scan_select]]
   place_near $inverter $location
   place_near $select $location
   [$inverter findITerm A] connect [dict get $nets SE]
@@ -165,7 +175,7 @@ proc eco_replace_register {name master} {
   dict set ::eco_anchor $name [list cell $name]
   dict set ::eco_data_pin $name [list [$select getName] B2]
   lappend ::eco_added [$inverter getName] [$select getName]
-  lappend ::eco_replaced $name
+  lappend ::eco_replaced [$inst getName]
   puts "function eco: replace $name by $master, with a scan multiplexer"
 }
 
@@ -193,7 +203,7 @@ proc module_registers {scope} {
 
 proc eco_add_register {name master near} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [escaped $name]]
   set others {}
   foreach other $near {
     lappend others [$block findInst $other]
@@ -226,7 +236,7 @@ proc eco_add_register {name master near} {
   }
   place_near $inst $best
   dict set ::eco_anchor $name [list cell $name]
-  lappend ::eco_added $name
+  lappend ::eco_added [$inst getName]
   if {[string match SDF* $master]} {
     lappend ::eco_scan $name
   }
@@ -307,7 +317,7 @@ proc eco_connect {name pin net_names} {
     set net [pick_net [clock_leaves] $anchor]
   } elseif {[regexp {^tie:([01])$} $first -> value]} {
     set tie_master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${name}_${pin}_tie]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] [escaped [plain ${name}_${pin}_tie]]]
     place_near $tie [anchor_location $anchor]
     set net [eco_net ${name}_${pin}_tied]
     [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
@@ -327,7 +337,7 @@ proc eco_stitch {} {
   lassign [[$block findInst [lindex $::eco_scan 0]] getLocation] ax ay
   set best ""
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $::eco_scan [$inst getName]] >= 0} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $::eco_scan [plain [$inst getName]]] >= 0} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -622,19 +632,24 @@ proc gated_window {gate} {
   set gated {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      dict set gated [[$iterm getInst] getName] 1
+      dict set gated [plain [[$iterm getInst] getName]] 1
     }
+  }
+  set added {}
+  foreach name $::eco_added {
+    dict set added [plain $name] 1
   }
   set module [module_of [lindex [dict keys $gated] 0]]
   set earliest ""
   set latest ""
   set gated_latest ""
   dict for {name arrival} [register_arrivals] {
+    set name [plain $name]
     if {[dict exists $gated $name]} {
       if {$gated_latest eq "" || $arrival > $gated_latest} {
         set gated_latest $arrival
       }
-    } elseif {[lsearch -exact $::eco_added $name] < 0 && [string first "$module." $name] == 0} {
+    } elseif {![dict exists $added $name] && [string first "$module." $name] == 0} {
       if {$earliest eq "" || $arrival < $earliest} {
         set earliest $arrival
       }
@@ -819,7 +834,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/function_eco
 # corner
 set patched {}
 foreach name [concat $eco_scan $eco_replaced] {
-  dict set patched $name [module_of $name]
+  dict set patched [plain $name] [module_of [plain $name]]
 }
 set module_arrivals {}
 set patched_arrivals {}
@@ -828,7 +843,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
     continue
   }
-  set inst_name [get_full_name $cell]
+  set inst_name [plain [get_full_name $cell]]
   if {[dict exists $patched $inst_name]} {
     dict set patched_arrivals $inst_name [clock_arrival $pin]
     continue
