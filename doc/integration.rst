@@ -388,12 +388,12 @@ again, so that the budgets counted from the mean register arrival become
 plain numbers. The kit's extraction rules have a single corner, so the three
 SPEF files are the same.
 
-In run 3 of release 1.2 the sessions that wrote the top's views, at the
-layout's period of 909 ps and from the constraints without the driving
-cell, reported a setup slack of 27.4 ps (SS), 138.7 ps (TT) and 193.3 ps
-(FF), and the lane's 23.3 ps, 90.0 ps and 124.4 ps. Sign-off, with the
-driving cells, read the lane at +8.2 ps at SS at 909 ps. The figures of
-release 1.1 are in ``runs/handoff.rst``.
+In the release run of release 1.3 (commit f66c278) the sessions that wrote
+the top's views, at the layout's period of 909 ps and from the constraints
+without the driving cell, reported a setup slack of 20.9 ps (SS), 140.1 ps
+(TT) and 189.3 ps (FF), against 27.4 ps, 138.7 ps and 193.3 ps for release
+1.2's top. The lane's views are release 1.2's (23.3 ps, 90.0 ps and
+124.4 ps). The figures of release 1.1 are in ``runs/handoff.rst``.
 
 What is estimated
 -----------------
@@ -415,15 +415,20 @@ What is estimated
 Status
 ------
 
-The block is signed off as release 1.2, at 1.0 GHz and at 1.1 GHz with one
-layout. In run 3 at commit e246281 both levels gave SIGNOFF PASS at both
-grades and every one of the project's own checks passed at both periods,
-with nothing in ``signoff/pending`` (``runs/speed_grade.rst``). The release
-runs of the sign-off command on that build, with the configuration of
-commit 96310b4, are in ``runs/release.rst``. At 1.1 GHz the block drew
-106.05 mW in the workload (lanes and SRAMs by the specification's rule
-included) against 96.52 mW at 1.0 GHz, and the top's worst drop was 1.65%
-of its 1.7% share, so plan the supply for that grade's power. Release 1.1
+Release 1.3 is built but not yet signed off. Its layout is release 1.2's,
+with a functional ECO of the top and release 1.2's lanes unchanged
+(``runs/function_eco.rst``). In the run at commit f66c278 the lane gave
+SIGNOFF PASS at both grades, and the top passed every check but
+parasitics, power and IR, which failed on the new flops' names in the DEF;
+commit 991ee00 fixes them (``runs/release.rst``). Until a clean run of the
+final commit has passed, take release 1.2 (commit cbee919) for a signed-off
+block. The pins, the outline, the floorplan, the power grid, the clock tree
+and the budgets are release 1.2's. What changed at the ports: the memory
+test is taken only with both stream valids quiet (Runoff-OSEM interface,
+Memory test), the three handshake outputs fall asynchronously with
+``rst_n`` and your sources and sink must share the block's reset (Reset),
+the prompt FIFO takes exactly 2,048 entries, and views are framed by count,
+so ``img_tlast`` on an image beat is not read (Image stream). Release 1.1
 (commit 2239f49, ``runs/hold_recovery.rst``) and release 1.0 (commit
 6fd96f9, ``runs/signoff_clean.rst``) are unchanged at their commits and
 build with the same command there.

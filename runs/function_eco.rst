@@ -107,3 +107,71 @@ nothing to do::
 
 With release 1.2's own netlist as the new one, the stage found no endpoint
 and changed nothing.
+
+Clock of the new registers
+--------------------------
+
+The view counter's clock gate first took the tree's nearest leaf net and
+clocked its 13 flops at 518.6 ps at SS, 27 ps after the latest register of
+the ingress. The stage moved the gate's clock one buffer nearer the root
+(498.3 ps) and then a second (465.5 ps), and kept the first, whose arrival
+lies nearest the module's range::
+
+  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 518.6 ps from clknet_leaf_62_clk, its module's at 475.9 to 491.9 ps
+  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 498.3 ps from clknet_leaf_17_clk, its module's at 475.9 to 491.9 ps
+  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 465.5 ps from clknet_leaf_9_clk, its module's at 475.9 to 491.9 ps
+  function eco: u_ingress.u_beat_gate.u_icg keeps its clock from clknet_leaf_17_clk
+
+In the final layout (``reports/function_eco_clock.rpt``, late arrival at SS):
+
+=====================================  ==========================  ==================
+Registers                              Module's other registers    New or replaced
+=====================================  ==========================  ==================
+``u_ingress.view_beat[0..12]``         474.6 to 490.5 ps           496.2 to 497.4 ps
+``u_ingress.img_tready``               474.6 to 490.5 ps           477.3 ps
+``prm_tready``                         478.7 to 488.3 ps           479.5 ps
+FIFO room flags (two)                  481.4 to 589.0 ps           490.4 ps
+``u_ratio_unit.u_out.rat_tvalid``      472.5 to 494.6 ps           490.4 ps
+=====================================  ==========================  ==================
+
+The counter's flops stand 6 to 7 ps after the ingress's latest, a miss of
+the aim to keep new flops within their neighbours' bounds, listed as a
+weakness. The fifteen new flops are scan flops, on the chain of the scan
+flop nearest them, ahead of ``u_ingress.expect_sov``; the three replaced
+registers keep their places on their chains through their multiplexers.
+
+Release run
+-----------
+
+``make signoff`` from a fresh clone of commit f66c278 rebuilt release 1.2,
+whose top's sign-off figures equalled release 1.2's record at both grades
+(``scripts/start_check.py``: cell area 3,821.33 um2, wire length
+292,187 um, setup +115.4 and +24.4 ps, hold +4.8 ps), and patched it as in
+trial l, with the clock gate balanced as above::
+
+  function eco: 166 cells added, 3 resized, 15 removed, 0 moved, 251 nets rerouted, 0 router violations
+  eco: nothing violates, no change
+
+Sign-off's frozen check against the start counted 166 cells added, 15
+removed, 3 resized and 2 moved (two of the resized), and 329 nets rerouted;
+with the 33 cells named in the configurations' ``except`` lists it passed.
+The patch changed 184 cells, against the 213 allowed.
+
+At the top, sign-off at both grades failed three checks and passed every
+other, equivalence with the new synthesis and with the RTL, the frozen
+check, gate-level simulation, slack and clocks among them::
+
+  FAIL  parasitics   0 of 3 items passed
+          fail SS: 29 of 22318 loaded nets have no or partial parasitics (unrouted or open?):
+          eco_cell_15_Y, eco_cell_18_Y, eco_cell_20_Y, eco_cell_22_Y, eco_cell_24_Y and 24 more
+  ERROR power        the parasitics do not fit the layout (net u_ingress.view_beat\[3\]$_DFF_P_ not found)
+  ERROR ir           the parasitics do not fit the layout (net u_ingress.view_beat\[3\]$_DFF_P_ not found)
+
+The stage had created the new flops under their plain names
+(``u_ingress.view_beat[3]$_DFF_P_``), while the netlist reader had given
+every bracketed name of the start its escaped form
+(``u_merge.g_lane\[1\]...``). The DEF then held both forms, and sign-off's
+extraction named the new flops' 29 nets apart from its netlist. Commit
+991ee00 gives new instances and nets the escaped form. The same run's scan
+flush and scan share failed on the scan multiplexers, as
+``runs/release.rst`` records.

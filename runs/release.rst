@@ -1,13 +1,73 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is not yet signed off. Its top is release 1.2's routed top
+with a functional ECO for four findings (``function_eco.rst``), and its
+lanes are release 1.2's, from the rebuild of that release that ``make
+start`` makes. One ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit f66c278, with an
+empty build folder and no folder of locked files beside it, rebuilt release
+1.2, patched the top and ran sign-off at both levels and grades:
+
+=====  =====  ======================================================================
+Grade  Level  Verdict (run with ``--record``)
+=====  =====  ======================================================================
+1.0    lane   ``SIGNOFF PASS runoff_lane: 27 passed; not applicable: lock, frozen,
+              antenna, rebuilt, levels, faults, record``
+1.0    top    ``SIGNOFF FAIL runoff (not signed off): 26 passed; failed: power, ir,
+              parasitics; not applicable: lock, antenna, rebuilt, faults, record``
+1.1    lane   ``SIGNOFF PASS runoff_lane_1p1ghz: 27 passed; not applicable: lock,
+              frozen, antenna, rebuilt, levels, faults, record``
+1.1    top    ``SIGNOFF FAIL runoff_1p1ghz (not signed off): 26 passed; failed: power,
+              ir, parasitics; not applicable: lock, antenna, rebuilt, faults, record``
+=====  =====  ======================================================================
+
+The top's frozen check, its equivalence with the new synthesis and with
+the RTL, gate-level simulation, slack (+109.4 and +18.4 ps setup, +4.1 ps
+hold), clocks, DRC, LVS and routing passed at both grades. Its three
+failures have one cause, which ``function_eco.rst`` gives: the new flops'
+bracketed names stood unescaped in the DEF, and sign-off's extraction named
+their 29 nets apart from the netlist. Commit 991ee00 fixes the names. On
+the layout that it builds, sign-off at 1.1 GHz passed parasitics (0 of
+22,318 loaded nets without parasitics), slack (+16.4 ps setup, +4.8 ps
+hold), frozen and power; its IR check had not finished at landing (``--only``, so its verdict would read PARTIAL).
+
+The start's own sign-off timing and wiring at both grades equalled release
+1.2's record (``scripts/start_check.py``)::
+
+  start check: 1p0ghz setup_slack_ns 0.115392 against 0.115392: equal
+  start check: 1p1ghz setup_slack_ns 0.024392 against 0.024392: equal
+  start check: 1p1ghz wire_length_um 292187 against 292187: equal
+  start check: PASS, the start equals release 1.2
+
+Two of the project's own checks failed in the run, both on the top and for
+one cause: the scan flush (``scan_out[16]: broken, chain passes
+prm_tready$_DFF_P_ (DFFASRHQNx1_ASAP7_75t_L, pin QN)``) and the shares
+check (``missed: 3 flops not scan flops``) did not know the scan
+multiplexer that the ECO puts before each of the three registers that gain
+an asynchronous clear. Commit 224e7d9 teaches both checks that structure;
+run again on the same build, the flush passed all 20 chains and the shares
+check passed (6,033 scan flops, the six of the reset synchronizer excused).
+Every other own check of the run passed: the lane's scan flush, the
+four-state reset, the memory test with and without a stuck bit, the
+floorplan checks, word lengths and the power ratios at 1,000 ps.
+
+Still to do: a clean ``make signoff`` at the final commit, its
+``runs/signoff.csv`` rows for the top, and the release runs at both grades
+and levels on its build. ``runs/signoff.csv`` holds release 1.2's rows
+until then.
+
 Release 1.2
 -----------
 
-Release 1.2 is the design at commit e246281 at two speed grades, 1.0 GHz
-and 1.1 GHz, signed off with one layout by run 3 of ``make signoff`` from a
-clean checkout of that commit (``speed_grade.rst``), with the sign-off
-configuration of commit 96310b4 (below). It has the RTL, pins,
+Release 1.2 is commit cbee919: the design at commit e246281 at two speed
+grades, 1.0 GHz and 1.1 GHz, signed off with one layout by run 3 of ``make
+signoff`` from a clean checkout of that commit (``speed_grade.rst``), with
+the sign-off configuration of commit 96310b4 (below), which its release
+runs used. It has the RTL, pins,
 outlines, SRAMs, floorplan and scan chains of release 1.1, and a layout
 built at 909 ps. On that run's build, the sign-off command was run again at
 each level and grade with the release bars (``signoff run

@@ -439,3 +439,36 @@ recorded. The record named in the last column says what the run decided.
      - 21,302
      - 542.7 x 271.4
      - speed_grade.rst
+   * - top
+     - functional ECO, release run (909 ps)
+     - f66c278
+     - +20.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,453
+     - 542.7 x 271.4
+     - function_eco.rst
+   * - top
+     - sign-off at 1.0 GHz, release 1.3
+     - f66c278
+     - @T0S@
+     - 0
+     - @T0H@
+     - 0
+     - 0
+     - 21,453
+     - 542.7 x 271.4
+     - release.rst
+   * - top
+     - sign-off at 1.1 GHz, release 1.3
+     - f66c278
+     - @T1S@
+     - 0
+     - @T1H@
+     - 0
+     - 0
+     - 21,453
+     - 542.7 x 271.4
+     - release.rst
