@@ -51,9 +51,10 @@ multiplexer that the ECO puts before each of the three registers that gain
 an asynchronous clear. Commit 224e7d9 teaches both checks that structure;
 run again on the same build, the flush passed all 20 chains and the shares
 check passed (6,033 scan flops, the six of the reset synchronizer excused).
-Every other own check of the run passed: the lane's scan flush, the
-four-state reset, the memory test with and without a stuck bit, the
-floorplan checks, word lengths and the power ratios at 1,000 ps.
+Every other own check of the run that finished passed: the lane's scan
+flush, the four-state reset, the memory test with and without a stuck bit,
+the floorplan checks, word lengths and the power ratios at 1,000 ps. The
+power ratios at 909 ps had not finished at landing.
 
 Still to do: a clean ``make signoff`` at the final commit, its
 ``runs/signoff.csv`` rows for the top, and the release runs at both grades

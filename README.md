@@ -38,7 +38,8 @@ of the project's own checks failed in the same run (the scan flush and the
 scan share of the top), because they did not know the scan multiplexer
 that the ECO puts before each register that gains an asynchronous clear;
 commit 224e7d9 fixes both, and run again on that build they passed. Every
-other own check passed. A clean `make signoff` at the final commit, and
+other own check passed, except the power ratios at 909 ps, which had not
+finished at landing. A clean `make signoff` at the final commit, and
 the release runs, are still to be run (`runs/release.rst`). To place the
 block, read `doc/integration.rst`.
 
@@ -55,7 +56,10 @@ grade's period and the flat timing of both levels. The lanes are release
 1.2's, so their figures are those of release 1.2's layout, judged again in
 this run. Figures that rest on the SRAM's typical view are estimates. The
 two grades share the layout, so a figure that does not depend on the clock
-is given once.
+is given once. The run's top parasitics lacked the 29 nets of the new flops
+(see above), so its top slacks leave those nets' wires out; a figure marked
+fixed is sign-off's on the layout of commit 991ee00, which differs only in
+those names.
 
 | Target | Specification | Lane 1.0 GHz | Lane 1.1 GHz | Top 1.0 GHz | Top 1.1 GHz |
 | --- | --- | --- | --- | --- | --- |
