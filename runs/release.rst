@@ -33,7 +33,10 @@ bracketed names stood unescaped in the DEF, and sign-off's extraction named
 their 29 nets apart from the netlist. Commit 991ee00 fixes the names. On
 the layout that it builds, sign-off at 1.1 GHz passed parasitics (0 of
 22,318 loaded nets without parasitics), slack (+16.4 ps setup, +4.8 ps
-hold), frozen and power; its IR check had not finished at landing (``--only``, so its verdict would read PARTIAL).
+hold), frozen, power and IR (``SIGNOFF PARTIAL``, as ``--only`` gives).
+That partial run counted no lane power: it read 14.53 mW and an IR drop
+of 0.49% (VDD) and 0.63% (VSS) for the top's own cells, which are not the
+release's figures.
 
 The start's own sign-off timing and wiring at both grades equalled release
 1.2's record (``scripts/start_check.py``)::

@@ -33,7 +33,7 @@ check against release 1.2's top and the equivalence of the patched netlist
 with the new synthesis and with the RTL among them, except three:
 parasitics, power and IR. The ECO had written its new flops' bracketed
 names unescaped into the DEF, so sign-off's extraction named 29 of their
-nets apart from the netlist. Commit 991ee00 fixes the names. On the layout that it builds, sign-off at 1.1 GHz passed parasitics, slack (+16.4 ps setup, +4.8 ps hold), frozen and power; its IR check had not finished at landing, and the top's power and IR figures and the 1.1 GHz power ratios of this release are not yet measured. Two
+nets apart from the netlist. Commit 991ee00 fixes the names. On the layout that it builds, sign-off at 1.1 GHz passed parasitics, slack (+16.4 ps setup, +4.8 ps hold), frozen, power and IR; that partial run counted no lane power (14.53 mW, IR 0.49% VDD and 0.63% VSS for the top's own cells), so the top's power and IR figures and the 1.1 GHz power ratios of this release are not yet measured. Two
 of the project's own checks failed in the same run (the scan flush and the
 scan share of the top), because they did not know the scan multiplexer
 that the ECO puts before each register that gains an asynchronous clear;
