@@ -453,9 +453,9 @@ recorded. The record named in the last column says what the run decided.
    * - top
      - sign-off at 1.0 GHz, release 1.3
      - f66c278
-     - @T0S@
+     - +109.4
      - 0
-     - @T0H@
+     - +4.1
      - 0
      - 0
      - 21,453
@@ -464,9 +464,9 @@ recorded. The record named in the last column says what the run decided.
    * - top
      - sign-off at 1.1 GHz, release 1.3
      - f66c278
-     - @T1S@
+     - +18.4
      - 0
-     - @T1H@
+     - +4.1
      - 0
      - 0
      - 21,453
