@@ -38,9 +38,10 @@ except = [
   # was legalized beside its old place
   "prm_tready$_DFF_P_",
   "u_ratio_unit.u_out.rat_tvalid$_DFF_P_",
-  # Added to the clock tree: the view counter's clock gate and 13 flops,
-  # and the prompt FIFO's two room flags
+  # Added to the clock tree: the view counter's clock gate, the buffer
+  # after it, its 13 flops, and the prompt FIFO's two room flags
   "u_ingress.u_beat_gate.u_icg",
+  "u_ingress.u_beat_gate.u_icg_clkbuf",
   "u_ingress.view_beat[0]$_DFF_P_",
   "u_ingress.view_beat[1]$_DFF_P_",
   "u_ingress.view_beat[2]$_DFF_P_",

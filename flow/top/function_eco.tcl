@@ -492,6 +492,91 @@ while {[llength $pending] > 0} {
   lappend pending {*}$inputs
 }
 
+# Buffer the output of each new clock gate as the tree builder buffered the
+# existing gates: a gate that drives more registers than any existing gate
+# driving them directly gets one buffer of the master that the existing
+# gates drive most often, at the middle of its registers. Driven straight
+# by the gate, the view counter's 13 clock pins saw 85.6 ps of slew at TT.
+proc gate_buffer_rule {} {
+  set masters {}
+  set direct 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $::eco_added [$inst getName]] >= 0} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+      dict incr masters [[[lindex $loads 0] getMaster] getName]
+    } elseif {[llength $loads] > $direct} {
+      set direct [llength $loads]
+    }
+  }
+  set master ""
+  set count 0
+  dict for {name uses} $masters {
+    if {$uses > $count} {
+      set master $name
+      set count $uses
+    }
+  }
+  puts "function eco: the tree buffers $count existing clock gates with $master, and leaves gates of up to $direct registers unbuffered"
+  return [list $master $direct]
+}
+
+proc eco_buffer_gate {gate_name master direct} {
+  set block [ord::get_db_block]
+  set gate [$block findInst [escaped $gate_name]]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $direct || $master eq ""} {
+    puts "function eco: $gate_name drives its [llength $sinks] registers directly"
+    return
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sx sy
+    incr x $sx
+    incr y $sy
+  }
+  set name [escaped [plain ${gate_name}_clkbuf]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  place_near $buffer [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  set net [eco_net [plain ${gate_name}_gclk]]
+  $net setSigType CLOCK
+  $gated setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  dict set ::eco_anchor [$buffer getName] [list cell $gate_name]
+  lappend ::eco_added [$buffer getName]
+  puts "function eco: add [$buffer getName] $master after $gate_name for its [llength $sinks] registers"
+}
+
+if {[llength $eco_gates] > 0} {
+  lassign [gate_buffer_rule] gate_buffer gate_direct
+  foreach gate_name $eco_gates {
+    eco_buffer_gate $gate_name $gate_buffer $gate_direct
+  }
+}
+
 # Legalize the new cells, each placed at its endpoint, with every other
 # cell held in place
 set free {}
@@ -630,9 +715,20 @@ proc register_arrivals {} {
 # tap whose arrival lies nearest the module's range.
 proc gated_window {gate} {
   set gated {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set gated [plain [[$iterm getInst] getName]] 1
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        dict set gated [plain [$inst getName]] 1
+      }
     }
   }
   set added {}
