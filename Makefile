@@ -396,10 +396,12 @@ signoff_run = "signoff run $(call grade_config,$(1),$(firstword $(subst :, ,$(2)
 start_run = "signoff run $(call grade_config,$(TOP),$(firstword $(subst :, ,$(1)))).toml -D top_results=$(START_TOP) --only timing,placement,routing -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-start/$(firstword $(subst :, ,$(1)))"
 
 # Sign-off steps in waves. The lane's runs, the start's and the
-# gate-level simulations go first, then the top's runs, which read the
-# lane's reports, beside the power ratios. The steps of a wave run side by
-# side: a top run takes up to 14 GB and the power ratios up to 10 GB of the
-# machine's 47.
+# gate-level simulations go first, then each grade's top run, which reads
+# the lane's report, beside that grade's power ratios, one grade a wave.
+# The steps of a wave run side by side. The two top runs side by side with
+# the power ratios took the machine's 47 GB, and one top run was killed
+# for memory in the release run of commit 2378b02.
+power_ratios = "PERIOD=$(lastword $(subst :, ,$(1))) POWER_DIR=$(BUILD)/power/$(firstword $(subst :, ,$(1))) LANE_NETLIST=$(LANE_FINAL)/final.v LANE_SPEF=$(LANE_FINAL)/final.spef scripts/power_ratios.sh"
 SIGNOFF_WAVE_1 := \
   $(foreach grade,$(GRADES),$(call signoff_run,$(LANE),$(grade)) $(call start_run,$(grade))) \
   "scripts/scan_shift.py --top $(LANE) $(LANE_FINAL)/final.v" \
@@ -410,10 +412,9 @@ SIGNOFF_WAVE_1 := \
   "LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/reset_xcheck.sh" \
   "LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh \
     && EXPECT_FAIL=1 SRAM_MODEL=sim/fakeram_256x64_stuck.sv LANE_NETLIST=$(LANE_FINAL)/final.v TOP_NETLIST=$(TOP_RESULTS)/final.v scripts/mbist_gates.sh"
-SIGNOFF_WAVE_2 := \
-  $(foreach grade,$(GRADES),$(call signoff_run,$(TOP),$(grade))) \
-  "$(foreach grade,$(GRADES),PERIOD=$(lastword $(subst :, ,$(grade))) POWER_DIR=$(BUILD)/power/$(firstword $(subst :, ,$(grade))) LANE_NETLIST=$(LANE_FINAL)/final.v LANE_SPEF=$(LANE_FINAL)/final.spef scripts/power_ratios.sh &&) true"
-SIGNOFF_WAVE_3 := \
+SIGNOFF_WAVE_2 := $(call signoff_run,$(TOP),$(word 1,$(GRADES))) $(call power_ratios,$(word 1,$(GRADES)))
+SIGNOFF_WAVE_3 := $(call signoff_run,$(TOP),$(word 2,$(GRADES))) $(call power_ratios,$(word 2,$(GRADES)))
+SIGNOFF_WAVE_4 := \
   "scripts/start_check.py $(RELEASE_1P2) $(foreach grade,$(GRADES),$(firstword $(subst :, ,$(grade))):$(BUILD)/signoff-start/$(firstword $(subst :, ,$(grade)))/report.json)"
 
 # Run every step even when one fails, each with its own log, and fail at
@@ -422,8 +423,9 @@ STEP_LOGS := $(BUILD)/signoff-steps
 signoff: lane top top-views handoff check-floorplan-top flat-timing clock-report pictures \
   $(CASES_STAMP) $(SRAM_POWER_VIEW)
 	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); failed=""; number=0; \
-	for wave in 1 2 3; do \
-	  case $$wave in 1) steps=($(SIGNOFF_WAVE_1));; 2) steps=($(SIGNOFF_WAVE_2));; 3) steps=($(SIGNOFF_WAVE_3));; esac; \
+	for wave in 1 2 3 4; do \
+	  case $$wave in 1) steps=($(SIGNOFF_WAVE_1));; 2) steps=($(SIGNOFF_WAVE_2));; 3) steps=($(SIGNOFF_WAVE_3));; \
+	    4) steps=($(SIGNOFF_WAVE_4));; esac; \
 	  pids=(); logs=(); \
 	  for step in "$${steps[@]}"; do \
 	    number=$$((number + 1)); log=$(STEP_LOGS)/$$number.log; \
