@@ -388,10 +388,10 @@ again, so that the budgets counted from the mean register arrival become
 plain numbers. The kit's extraction rules have a single corner, so the three
 SPEF files are the same.
 
-In the release run of release 1.3 (commit f66c278) the sessions that wrote
+In the release run of release 1.3 (commit 2378b02) the sessions that wrote
 the top's views, at the layout's period of 909 ps and from the constraints
-without the driving cell, reported a setup slack of 20.9 ps (SS), 140.1 ps
-(TT) and 189.3 ps (FF), against 27.4 ps, 138.7 ps and 193.3 ps for release
+without the driving cell, reported a setup slack of 20.4 ps (SS), 149.5 ps
+(TT) and 192.4 ps (FF), against 27.4 ps, 138.7 ps and 193.3 ps for release
 1.2's top. The lane's views are release 1.2's (23.3 ps, 90.0 ps and
 124.4 ps). The figures of release 1.1 are in ``runs/handoff.rst``.
 
@@ -415,14 +415,13 @@ What is estimated
 Status
 ------
 
-Release 1.3 is built but not yet signed off. Its layout is release 1.2's,
-with a functional ECO of the top and release 1.2's lanes unchanged
-(``runs/function_eco.rst``). In the run at commit f66c278 the lane gave
-SIGNOFF PASS at both grades, and the top passed every check but
-parasitics, power and IR, which failed on the new flops' names in the DEF;
-commit 991ee00 fixes them (``runs/release.rst``). Until a clean run of the
-final commit has passed, take release 1.2 (commit cbee919) for a signed-off
-block. The pins, the outline, the floorplan, the power grid, the clock tree
+Release 1.3 is commit 2378b02. Its layout is release 1.2's, with a
+functional ECO of the top and release 1.2's lanes unchanged
+(``runs/function_eco.rst``). The run of that commit gave SIGNOFF PASS at
+both levels and grades, the top's 1.0 GHz run in a second run on the same
+build after the first was killed for memory, and every own check passed
+(``runs/release.rst``); the release runs with the release bars have not
+been made. The pins, the outline, the floorplan, the power grid, the clock tree
 and the budgets are release 1.2's. What changed at the ports: the memory
 test is taken only with both stream valids quiet (Runoff-OSEM interface,
 Memory test), the three handshake outputs fall asynchronously with

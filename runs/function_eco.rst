@@ -111,15 +111,21 @@ and changed nothing.
 Clock of the new registers
 --------------------------
 
-The view counter's clock gate first took the tree's nearest leaf net and
-clocked its 13 flops at 518.6 ps at SS, 27 ps after the latest register of
-the ingress. The stage moved the gate's clock one buffer nearer the root
-(498.3 ps) and then a second (465.5 ps), and kept the first, whose arrival
-lies nearest the module's range::
+The view counter's clock gate takes the clock of the nearest existing gate,
+and its output is buffered as the tree builder buffered the existing gates.
+The stage reads from the tree which master follows the existing gates
+(``BUFx12f`` after 164 of them) and the most registers that an existing
+gate drives unbuffered (5); the new gate drives 13, so one such buffer goes
+at the middle of its flops. While the gated flops' clock arrives more than
+5 ps after the latest of their module's other registers, the gate takes its
+clock one buffer nearer the root, up to three buffers, and it keeps the tap
+whose arrival lies nearest the module's range. In the release run of commit
+2378b02::
 
-  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 518.6 ps from clknet_leaf_62_clk, its module's at 475.9 to 491.9 ps
-  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 498.3 ps from clknet_leaf_17_clk, its module's at 475.9 to 491.9 ps
-  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 465.5 ps from clknet_leaf_9_clk, its module's at 475.9 to 491.9 ps
+  function eco: the tree buffers 164 existing clock gates with BUFx12f_ASAP7_75t_L, and leaves gates of up to 5 registers unbuffered
+  function eco: add u_ingress.u_beat_gate.u_icg_clkbuf BUFx12f_ASAP7_75t_L after u_ingress.u_beat_gate.u_icg for its 13 registers
+  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 506.0 ps from clknet_leaf_62_clk, its module's at 477.0 to 492.9 ps
+  function eco: u_ingress.u_beat_gate.u_icg clocks its registers at 485.6 ps from clknet_leaf_17_clk, its module's at 476.9 to 492.9 ps
   function eco: u_ingress.u_beat_gate.u_icg keeps its clock from clknet_leaf_17_clk
 
 In the final layout (``reports/function_eco_clock.rpt``, late arrival at SS):
@@ -127,39 +133,61 @@ In the final layout (``reports/function_eco_clock.rpt``, late arrival at SS):
 =====================================  ==========================  ==================
 Registers                              Module's other registers    New or replaced
 =====================================  ==========================  ==================
-``u_ingress.view_beat[0..12]``         474.6 to 490.5 ps           496.2 to 497.4 ps
-``u_ingress.img_tready``               474.6 to 490.5 ps           477.3 ps
-``prm_tready``                         478.7 to 488.3 ps           479.5 ps
-FIFO room flags (two)                  481.4 to 589.0 ps           490.4 ps
-``u_ratio_unit.u_out.rat_tvalid``      472.5 to 494.6 ps           490.4 ps
+``u_ingress.view_beat[0..12]``         475.8 to 491.7 ps           484.0 to 484.8 ps
+``u_ingress.img_tready``               475.8 to 491.7 ps           478.5 ps
+``prm_tready``                         479.9 to 488.6 ps           478.8 ps
+FIFO room flags (two)                  482.3 to 589.9 ps           491.3 ps
+``u_ratio_unit.u_out.rat_tvalid``      473.4 to 495.5 ps           491.3 ps
 =====================================  ==========================  ==================
 
-The counter's flops stand 6 to 7 ps after the ingress's latest, a miss of
-the aim to keep new flops within their neighbours' bounds, listed as a
-weakness. The fifteen new flops are scan flops, on the chain of the scan
-flop nearest them, ahead of ``u_ingress.expect_sov``; the three replaced
+``prm_tready`` stands 1.1 ps before the earliest of the top's own 38
+registers; every other new or replaced register lies within its module's
+range. The fifteen new flops are scan flops, on the chain of the scan flop
+nearest them, ahead of ``u_ingress.expect_sov``; the three replaced
 registers keep their places on their chains through their multiplexers.
+
+Before commit 2378b02 the new gate drove its 13 flops unbuffered. They
+were clocked at 496.2 to 497.4 ps, 6 to 7 ps after the ingress's latest
+register, and the release run of commit 3bc2cfc (below) measured 85.6 ps
+of clock slew at TT on them, against 60 ps. The run of commit f66c278 had
+read 58.6 ps there, because its parasitics lacked the nets of the new
+flops, the gated clock among them.
 
 Release run
 -----------
 
-``make signoff`` from a fresh clone of commit f66c278 rebuilt release 1.2,
+``make signoff`` from a fresh clone of commit 2378b02 rebuilt release 1.2,
 whose top's sign-off figures equalled release 1.2's record at both grades
 (``scripts/start_check.py``: cell area 3,821.33 um2, wire length
 292,187 um, setup +115.4 and +24.4 ps, hold +4.8 ps), and patched it as in
-trial l, with the clock gate balanced as above::
+trial l, with the clock gate buffered and balanced as above::
 
   function eco: 166 cells added, 3 resized, 15 removed, 0 moved, 251 nets rerouted, 0 router violations
   eco: nothing violates, no change
 
 Sign-off's frozen check against the start counted 166 cells added, 15
-removed, 3 resized and 2 moved (two of the resized), and 329 nets rerouted;
-with the 33 cells named in the configurations' ``except`` lists it passed.
-The patch changed 184 cells, against the 213 allowed.
+removed, 3 resized and 2 moved (two of the resized), and 317 nets rerouted;
+with the 34 cells named in the configurations' ``except`` lists it passed.
+The patch changed 184 cells, against the 213 allowed. Sign-off passed at
+both levels and grades, the top's 1.0 GHz run in a second run on the same
+build after the first was killed for memory (``release.rst``).
 
-At the top, sign-off at both grades failed three checks and passed every
-other, equivalence with the new synthesis and with the RTL, the frozen
-check, gate-level simulation, slack and clocks among them::
+========================================  ================  ================
+Top figure                                1.0 GHz           1.1 GHz
+========================================  ================  ================
+Setup at SS                               +107.2 ps         +16.2 ps
+Hold at FF                                +4.8 ps           +4.8 ps
+Flat setup / hold, func                   +92.7 / +4.8 ps   +1.7 / +4.8 ps
+Clock slew at TT, worst pin               37.8 ps           37.8 ps
+Power in the workload, with lanes         96.23 mW          105.72 mW
+IR drop VDD / VSS                         1.432% / 1.498%   1.574% / 1.645%
+========================================  ================  ================
+
+Runs that did not pass
+----------------------
+
+The run of commit f66c278 failed the top's parasitics, power and IR at
+both grades::
 
   FAIL  parasitics   0 of 3 items passed
           fail SS: 29 of 22318 loaded nets have no or partial parasitics (unrouted or open?):
@@ -175,3 +203,8 @@ extraction named the new flops' 29 nets apart from its netlist. Commit
 991ee00 gives new instances and nets the escaped form. The same run's scan
 flush and scan share failed on the scan multiplexers, as
 ``runs/release.rst`` records.
+
+The run of commit 3bc2cfc, with the names fixed, failed the top's clocks
+check at 1.0 GHz: 85.6 ps of clock slew at TT on the 13 view counter flops,
+against 60 ps, which the run of f66c278 had not seen for want of their
+nets' parasitics. Commit 2378b02 buffers the new gate (above).

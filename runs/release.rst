@@ -4,39 +4,39 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is not yet signed off. Its top is release 1.2's routed top
-with a functional ECO for four findings (``function_eco.rst``), and its
-lanes are release 1.2's, from the rebuild of that release that ``make
-start`` makes. One ``make signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record`` from a fresh clone of commit f66c278, with an
-empty build folder and no folder of locked files beside it, rebuilt release
-1.2, patched the top and ran sign-off at both levels and grades:
+Release 1.3 is commit 2378b02. Its top is release 1.2's routed top with a
+functional ECO for four findings (``function_eco.rst``), and its lanes are
+release 1.2's, from the rebuild of that release that ``make start`` makes.
+One ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` from a
+fresh clone of commit 2378b02, with an empty build folder and no folder of
+locked files beside it, rebuilt release 1.2, patched the top and ran
+sign-off at both levels and grades and every own check, in 3 hours 43
+minutes. The top's run at 1.0 GHz was killed by the machine's memory limit
+at 14:26, after 22 of its checks had passed, while the top's 1.1 GHz run
+and the power ratios ran beside it; the make ended with ``signoff steps
+that failed: signoff run signoff/runoff.toml -j 6 --record --out
+build/signoff/runoff`` and every other step passed. The same command was
+then run again on the same build, alone:
 
 =====  =====  ======================================================================
 Grade  Level  Verdict (run with ``--record``)
 =====  =====  ======================================================================
 1.0    lane   ``SIGNOFF PASS runoff_lane: 27 passed; not applicable: lock, frozen,
               antenna, rebuilt, levels, faults, record``
-1.0    top    ``SIGNOFF FAIL runoff (not signed off): 26 passed; failed: power, ir,
-              parasitics; not applicable: lock, antenna, rebuilt, faults, record``
+1.0    top    ``SIGNOFF PASS runoff: 29 passed; not applicable: lock, antenna, rebuilt,
+              faults, record`` (second run)
 1.1    lane   ``SIGNOFF PASS runoff_lane_1p1ghz: 27 passed; not applicable: lock,
               frozen, antenna, rebuilt, levels, faults, record``
-1.1    top    ``SIGNOFF FAIL runoff_1p1ghz (not signed off): 26 passed; failed: power,
-              ir, parasitics; not applicable: lock, antenna, rebuilt, faults, record``
+1.1    top    ``SIGNOFF PASS runoff_1p1ghz: 29 passed; not applicable: lock, antenna,
+              rebuilt, faults, record``
 =====  =====  ======================================================================
 
-The top's frozen check, its equivalence with the new synthesis and with
-the RTL, gate-level simulation, slack (+109.4 and +18.4 ps setup, +4.1 ps
-hold), clocks, DRC, LVS and routing passed at both grades. Its three
-failures have one cause, which ``function_eco.rst`` gives: the new flops'
-bracketed names stood unescaped in the DEF, and sign-off's extraction named
-their 29 nets apart from the netlist. Commit 991ee00 fixes the names. On
-the layout that it builds, sign-off at 1.1 GHz passed parasitics (0 of
-22,318 loaded nets without parasitics), slack (+16.4 ps setup, +4.8 ps
-hold), frozen, power and IR (``SIGNOFF PARTIAL``, as ``--only`` gives).
-That partial run counted no lane power: it read 14.53 mW and an IR drop
-of 0.49% (VDD) and 0.63% (VSS) for the top's own cells, which are not the
-release's figures.
+At the top the frozen check against the rebuilt start counted 166 cells
+added, 15 removed, 3 resized and 2 moved, and 317 nets rerouted, and passed
+with the 34 names of the configurations' ``except`` lists. Equivalence of
+the patched netlist with the new synthesis and with the RTL, and the
+gate-level runs of the bench on both netlists from three random starts and
+from all ones (the findings' runs among them), passed at both grades.
 
 The start's own sign-off timing and wiring at both grades equalled release
 1.2's record (``scripts/start_check.py``)::
@@ -46,23 +46,60 @@ The start's own sign-off timing and wiring at both grades equalled release
   start check: 1p1ghz wire_length_um 292187 against 292187: equal
   start check: PASS, the start equals release 1.2
 
-Two of the project's own checks failed in the run, both on the top and for
-one cause: the scan flush (``scan_out[16]: broken, chain passes
-prm_tready$_DFF_P_ (DFFASRHQNx1_ASAP7_75t_L, pin QN)``) and the shares
-check (``missed: 3 flops not scan flops``) did not know the scan
-multiplexer that the ECO puts before each of the three registers that gain
-an asynchronous clear. Commit 224e7d9 teaches both checks that structure;
-run again on the same build, the flush passed all 20 chains and the shares
-check passed (6,033 scan flops, the six of the reset synchronizer excused).
-Every other own check of the run that finished passed: the lane's scan
-flush, the four-state reset, the memory test with and without a stuck bit,
-the floorplan checks, word lengths and the power ratios at 1,000 ps. The
-power ratios at 909 ps had not finished at landing.
+Every own check passed: the scan flush of all 20 chains of the top and the
+lane's, the shares (6,033 scan flops at the top, 98.2% of flops gated,
+1.6% SLVT), word lengths, the four-state reset, the memory test of the
+final netlists with and without a stuck bit, the floorplan checks, flat
+timing in both modes at both grades, and the power ratios at 1,000 ps and
+909 ps (``POWER_RATIOS PASS`` at each).
 
-Still to do: a clean ``make signoff`` at the final commit, its
-``runs/signoff.csv`` rows for the top, and the release runs at both grades
-and levels on its build. ``runs/signoff.csv`` holds release 1.2's rows
-until then.
+Commit 3f671cb changes only the Makefile: it runs each grade's top run in a
+wave of its own beside that grade's power ratios, so that the machine's
+memory holds them. No whole run of that commit has been made. The release
+runs (``--release``) at both grades and levels on this build have not been
+made either, and ``runs/signoff.csv`` holds the rows that the runs above
+recorded.
+
+Earlier runs of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a fresh clone of commit 3bc2cfc was stopped by hand
+once the top's 1.0 GHz run had failed its clocks check::
+
+  FAIL  clocks       8 of 10 items passed, 1665 s
+          fail slew/func/TT: 85.596 ps (at most 60), u_ingress.view_beat[10]$_DFF_P_/CLK; 13 of 6039 pins over
+          fail slew/shift/TT: 85.596 ps (at most 60), u_ingress.view_beat[10]$_DFF_P_/CLK; 13 of 6039 pins over
+
+The lane had passed at both grades, the own checks of the first wave had
+passed, and 22 other checks of the top had passed. The new clock gate of
+the view counter drove its 13 flops unbuffered; commit 2378b02 buffers it
+as the tree buffers the existing gates (``function_eco.rst``, Clock of the
+new registers). On that commit the frozen and clocks checks alone, run on a
+copy of the stopped run's build with the new ECO, passed (clock slew
+37.8 ps) before the run above.
+
+The first clean run, of commit f66c278, gave SIGNOFF PASS at the lane at
+both grades and failed three checks of the top at both grades, parasitics,
+power and IR:
+
+=====  =====  ======================================================================
+Grade  Level  Verdict (run with ``--record``)
+=====  =====  ======================================================================
+1.0    top    ``SIGNOFF FAIL runoff (not signed off): 26 passed; failed: power, ir,
+              parasitics; not applicable: lock, antenna, rebuilt, faults, record``
+1.1    top    ``SIGNOFF FAIL runoff_1p1ghz (not signed off): 26 passed; failed: power,
+              ir, parasitics; not applicable: lock, antenna, rebuilt, faults, record``
+=====  =====  ======================================================================
+
+The new flops' bracketed names stood unescaped in the DEF, and sign-off's
+extraction named their 29 nets apart from the netlist; commit 991ee00
+fixes the names. The missing nets included the view counter's gated
+clock, so that run read 58.6 ps of clock slew where 85.6 ps stood. Two
+own checks failed in the same run, the scan flush (``scan_out[16]:
+broken, chain passes prm_tready$_DFF_P_ (DFFASRHQNx1_ASAP7_75t_L, pin
+QN)``) and the shares check (``missed: 3 flops not scan flops``): they did
+not know the scan multiplexer that the ECO puts before each register that
+gains an asynchronous clear. Commit 224e7d9 teaches both that structure.
 
 Release 1.2
 -----------

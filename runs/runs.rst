@@ -451,7 +451,7 @@ recorded. The record named in the last column says what the run decided.
      - 542.7 x 271.4
      - function_eco.rst
    * - top
-     - sign-off at 1.0 GHz, release 1.3
+     - sign-off at 1.0 GHz, first run of release 1.3
      - f66c278
      - +109.4
      - 0
@@ -462,11 +462,33 @@ recorded. The record named in the last column says what the run decided.
      - 542.7 x 271.4
      - release.rst
    * - top
-     - sign-off at 1.1 GHz, release 1.3
+     - sign-off at 1.1 GHz, first run of release 1.3
      - f66c278
      - +18.4
      - 0
      - +4.1
+     - 0
+     - 0
+     - 21,453
+     - 542.7 x 271.4
+     - release.rst
+   * - top
+     - sign-off at 1.0 GHz, release 1.3
+     - 2378b02
+     - +107.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,453
+     - 542.7 x 271.4
+     - release.rst
+   * - top
+     - sign-off at 1.1 GHz, release 1.3
+     - 2378b02
+     - +16.2
+     - 0
+     - +4.8
      - 0
      - 0
      - 21,453

@@ -10,38 +10,35 @@ randoms and scatter estimate, one ratio per cycle. It is built in ASAP7 for
 
 ![The block after routing](runs/pictures/runoff.png)
 
-*The routed top (542.7 x 271.4 µm, release 1.3, commit f66c278): the four
+*The routed top (542.7 x 271.4 µm, release 1.3, commit 2378b02): the four
 lanes in a 2 x 2 array with 12 µm channels, the west strip with the
 ingress, decoder, sequencer and memory test, and the east strip with the
 four prompt FIFO SRAMs, the merge and the ratio unit. A lane alone is in
 `runs/pictures/runoff_lane.png`.*
 
-**Release 1.3 is built but not yet signed off.** It fixes four places
-where release 1.2's top did not do what its interface says, or left the
-outcome open (`doc/design_review.rst`, F1 to F4, and C1 from the review of
-the change): the memory test's start raced the streams and lost transfers,
-a transfer was taken at an edge with `rst_n` low, the prompt FIFO held
-2,047 entries, and a misplaced `img_tlast` moved or stopped the views. The
-top is built as a functional ECO of release 1.2's routed database, and the
-lanes are release 1.2's (`runs/function_eco.rst`). One `make signoff` from
-a fresh clone of commit f66c278, with an empty build folder, rebuilt
-release 1.2 from its commit through git (its top equal to release 1.2's
-record in cells, wire length and sign-off slack at both grades), patched
-its top and ran sign-off at both levels and grades. The lane passed at
-both grades. At the top every check passed at both grades, the frozen
-check against release 1.2's top and the equivalence of the patched netlist
-with the new synthesis and with the RTL among them, except three:
-parasitics, power and IR. The ECO had written its new flops' bracketed
-names unescaped into the DEF, so sign-off's extraction named 29 of their
-nets apart from the netlist. Commit 991ee00 fixes the names. On the layout that it builds, sign-off at 1.1 GHz passed parasitics, slack (+16.4 ps setup, +4.8 ps hold), frozen, power and IR; that partial run counted no lane power (14.53 mW, IR 0.49% VDD and 0.63% VSS for the top's own cells), so the top's power and IR figures and the 1.1 GHz power ratios of this release are not yet measured. Two
-of the project's own checks failed in the same run (the scan flush and the
-scan share of the top), because they did not know the scan multiplexer
-that the ECO puts before each register that gains an asynchronous clear;
-commit 224e7d9 fixes both, and run again on that build they passed. Every
-other own check passed, except the power ratios at 909 ps, which had not
-finished at landing. A clean `make signoff` at the final commit, and
-the release runs, are still to be run (`runs/release.rst`). To place the
-block, read `doc/integration.rst`.
+**Release 1.3 is commit 2378b02, signed off at both levels and grades
+(`runs/release.rst`).** It fixes four places where release 1.2's top did
+not do what its interface says, or left the outcome open
+(`doc/design_review.rst`, F1 to F4, and C1 from the review of the change):
+the memory test's start raced the streams and lost transfers, a transfer
+was taken at an edge with `rst_n` low, the prompt FIFO held 2,047 entries,
+and a misplaced `img_tlast` moved or stopped the views. The top is built as
+a functional ECO of release 1.2's routed database, and the lanes are
+release 1.2's (`runs/function_eco.rst`). One `make signoff` from a fresh
+clone of commit 2378b02, with an empty build folder, rebuilt release 1.2
+from its commit through git (its top equal to release 1.2's record in
+cells, wire length and sign-off slack at both grades), patched its top and
+ran sign-off at both levels and grades and every own check. The lane gave
+SIGNOFF PASS at both grades (27 checks), the top SIGNOFF PASS at 1.1 GHz
+(29 checks, the frozen check against release 1.2's top and the equivalence
+of the patched netlist with the new synthesis and with the RTL among them),
+and every own check passed. The top's 1.0 GHz run was killed for the
+machine's memory after 22 of its checks had passed, while the other top
+run and the power ratios ran beside it; run again alone on the same build with the same command, it gave SIGNOFF PASS (29 checks). Commit 3f671cb, which
+changes only the Makefile, puts each grade's top run in a wave of its own
+for the next run; it has not had a clean run itself. The `--release` runs
+on that build have not been made. To place the block, read
+`doc/integration.rst`.
 
 Release 1.2 is commit cbee919, the layout of e246281 with the sign-off
 configuration that its release runs used. Release 1.1 is commit 2239f49 and
@@ -50,31 +47,29 @@ with `make signoff` there.
 
 ## Targets and results
 
-Every figure comes from the run at commit f66c278: the sign-off command at
-each level and grade, the project's checks on the final netlists at each
+Every figure comes from the run at commit 2378b02: the sign-off command at
+each level and grade (the top at 1.0 GHz from its second run on the same
+build, see above), the project's checks on the final netlists at each
 grade's period and the flat timing of both levels. The lanes are release
 1.2's, so their figures are those of release 1.2's layout, judged again in
 this run. Figures that rest on the SRAM's typical view are estimates. The
 two grades share the layout, so a figure that does not depend on the clock
-is given once. The run's top parasitics lacked the 29 nets of the new flops
-(see above), so its top slacks leave those nets' wires out; a figure marked
-fixed is sign-off's on the layout of commit 991ee00, which differs only in
-those names.
+is given once.
 
 | Target | Specification | Lane 1.0 GHz | Lane 1.1 GHz | Top 1.0 GHz | Top 1.1 GHz |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS | 30 ps uncertainty, 5% OCV | +99.2 ps | +8.2 ps | +109.4 ps | +18.4 ps (+16.4 ps fixed) |
-| Hold at FF | 8 ps uncertainty | +5.2 ps | +5.2 ps | +4.1 ps | +4.1 ps (+4.8 ps fixed) |
-| Flat timing of both levels, func | as above | n/a | n/a | +93.8 ps setup (SS), +4.8 ps hold (FF) | +2.8 ps setup (SS), +4.8 ps hold (FF) |
+| Setup at SS | 30 ps uncertainty, 5% OCV | +99.2 ps | +8.2 ps | +107.2 ps | +16.2 ps |
+| Hold at FF | 8 ps uncertainty | +5.2 ps | +5.2 ps | +4.8 ps | +4.8 ps |
+| Flat timing of both levels, func | as above | n/a | n/a | +92.7 ps setup (SS), +4.8 ps hold (FF) | +1.7 ps setup (SS), +4.8 ps hold (FF) |
 | Flat timing, shift | 100 MHz | n/a | n/a | +944.3 / +15.1 ps | +853.3 / +15.1 ps |
 | Scan shift at sign-off | 100 MHz, full scan | +4,163 ps | +4,163 ps | +944 ps | +853 ps |
 | Clock skew at port registers | within 5% of the period of the mean (50 ps, 45.5 ps) | 7.3 ps | 7.3 ps | 10.5 ps | 10.5 ps |
 | Throughput | at most 8,437 cycles a view | n/a | n/a | 8,243 cycles, 8.24 µs | 8,243 cycles, 7.49 µs |
-| Idle power | at most 15% of the workload | n/a | n/a | 5.2% (3.8% of the cells' power) | not finished |
-| Two lanes | at most 60% of the workload | n/a | n/a | 51.8% (54.6% of the cells' power) | not finished |
-| SRAMs while idle or in a disabled lane | none enabled | none | none | none | not finished |
-| Power in the workload | SRAMs by the specification's rule (3 mW or 3.3 mW at full duty) | 20.75 mW | 22.80 mW | not measured | passes on the fixed layout, figure not recorded |
-| IR drop at 1.25 x power | 3% per rail: lane 0.8% and top 1.6% at 1.0 GHz, lane 0.7% and top 1.7% at 1.1 GHz | 0.50% VDD, 0.47% VSS | 0.55% VDD, 0.51% VSS | not measured | not measured |
+| Idle power | at most 15% of the workload | n/a | n/a | 5.2% (3.8% of the cells' power) | 5.0% (3.8% of the cells' power) |
+| Two lanes | at most 60% of the workload | n/a | n/a | 51.8% (54.6% of the cells' power) | 51.7% (54.6% of the cells' power) |
+| SRAMs while idle or in a disabled lane | none enabled | none | none | none | none |
+| Power in the workload | SRAMs by the specification's rule (3 mW or 3.3 mW at full duty) | 20.75 mW | 22.80 mW | 96.23 mW | 105.72 mW |
+| IR drop at 1.25 x power | 3% per rail: lane 0.8% and top 1.6% at 1.0 GHz, lane 0.7% and top 1.7% at 1.1 GHz | 0.50% VDD, 0.47% VSS | 0.55% VDD, 0.51% VSS | 1.43% VDD, 1.50% VSS | 1.57% VDD, 1.65% VSS |
 
 The targets that do not depend on the clock, from the same run:
 
@@ -90,7 +85,7 @@ The targets that do not depend on the clock, from the same run:
 | DRC | no class beyond a stock block's | 0 | 0 |
 | LVS | clean | 0 opens, 0 shorts | 0 opens, 0 shorts |
 | Router violations | none | 0 | 0 |
-| ECO size (frozen check against release 1.2's top) | at most 1% of the top's cells (213) added, removed or resized, no other cell moved | n/a | 166 added, 15 removed, 3 resized (184), 2 moved (two of the resized), 329 nets rerouted |
+| ECO size (frozen check against release 1.2's top) | at most 1% of the top's cells (213) added, removed or resized, no other cell moved | n/a | 166 added, 15 removed, 3 resized (184), 2 moved (two of the resized), 317 nets rerouted |
 | Gate-level bench | all runs, random and all-ones starts | passes | passes |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 16 of 20 |
 | Coverage | 90% of lines and branches | 99.7%, 98.6% | 99.8%, 98.6% |
@@ -103,9 +98,9 @@ release 1.2's, so its figures do not move:
 
 | Figure | Target | Lane 1.2 and 1.3 | Top 1.2 | Top 1.3 |
 | --- | --- | --- | --- | --- |
-| Hold cells in the layout | lane at most 955, top at most 1,598 | 271 | 932 | 934 |
-| Scan inputs behind a hold cell | a tenth of 1.0's (at most 191 and 237) | 14 | 19 | 21 |
-| Cells' power, workload / partial / idle at 1.0 GHz (mW, all levels) | not above 1.0's 67.5 / 36.6 / 2.64 | n/a | 66.20 / 35.89 / 2.53 | 65.82 / 35.95 / 2.53 |
+| Hold cells in the layout | lane at most 955, top at most 1,598 | 271 | 932 | 933 |
+| Scan inputs behind a hold cell | a tenth of 1.0's (at most 191 and 237) | 14 | 19 | 20 |
+| Cells' power, workload / partial / idle at 1.0 GHz (mW, all levels) | not above 1.0's 67.5 / 36.6 / 2.64 | n/a | 66.20 / 35.89 / 2.53 | 65.83 / 35.96 / 2.53 |
 | Cells' leakage at TT, whole block in the workload (µW) | not above 1.0's 214.6 | n/a | 154.9 | 155.8 |
 
 What release 1.3 cost against release 1.2, each at both grades (release
@@ -115,12 +110,12 @@ layout):
 | Figure | Release 1.2 at 1.0 GHz | Release 1.3 at 1.0 GHz | Release 1.2 at 1.1 GHz | Release 1.3 at 1.1 GHz |
 | --- | --- | --- | --- | --- |
 | Cells, top placed (synthesis) | 21,302 (17,262) | 21,453 (17,193) | as at 1.0 GHz | as at 1.0 GHz |
-| Frozen check against release 1.2's top | n/a | 166 added, 15 removed, 3 resized, 2 moved, 329 nets rerouted | n/a | as at 1.0 GHz |
-| Setup at SS, lane / top / flat | +99.2 / +115.4 / +101.6 ps | +99.2 / +109.4 / +93.8 ps | +8.2 / +24.4 / +10.6 ps | +8.2 / +18.4 / +2.8 ps |
-| Hold at FF, lane / top / flat | +5.2 / +4.8 / +4.8 ps | +5.2 / +4.1 / +4.8 ps | +5.2 / +4.8 / +4.8 ps | +5.2 / +4.1 / +4.8 ps |
-| Cells' power, workload / partial / idle, all levels (mW) | 66.20 / 35.89 / 2.53 | 65.82 / 35.95 / 2.53 | 72.77 / 39.45 / 2.76 | not finished |
-| Power in the workload at sign-off, top with lanes (mW) | 96.52 | not measured | 106.05 | not measured |
-| IR drop, top VDD / VSS | 1.432% / 1.498% | not measured | 1.573% / 1.645% | not measured |
+| Frozen check against release 1.2's top | n/a | 166 added, 15 removed, 3 resized, 2 moved, 317 nets rerouted | n/a | as at 1.0 GHz |
+| Setup at SS, lane / top / flat | +99.2 / +115.4 / +101.6 ps | +99.2 / +107.2 / +92.7 ps | +8.2 / +24.4 / +10.6 ps | +8.2 / +16.2 / +1.7 ps |
+| Hold at FF, lane / top / flat | +5.2 / +4.8 / +4.8 ps | +5.2 / +4.8 / +4.8 ps | +5.2 / +4.8 / +4.8 ps | +5.2 / +4.8 / +4.8 ps |
+| Cells' power, workload / partial / idle, all levels (mW) | 66.20 / 35.89 / 2.53 | 65.83 / 35.96 / 2.53 | 72.77 / 39.45 / 2.76 | 72.36 / 39.52 / 2.76 |
+| Power in the workload at sign-off, top with lanes (mW) | 96.52 | 96.23 | 106.05 | 105.72 |
+| IR drop, top VDD / VSS | 1.432% / 1.498% | 1.432% / 1.498% | 1.573% / 1.645% | 1.574% / 1.645% |
 | IR drop, lane VDD / VSS | 0.503% / 0.466% | 0.503% / 0.466% (the same layout) | 0.552% / 0.512% | 0.552% / 0.512% (the same layout) |
 
 ## What changed since release 1.2
@@ -161,8 +156,11 @@ testbench, and how the top is built (`runs/function_eco.rst`):
 
 Weaknesses that the runs show:
 
-- The 1.1 GHz grade has thin margins: +8.2 ps setup in the lane, +18.4 ps at the top (+16.4 ps on the fixed layout) and +2.8 ps flat, the flat one on the new path from `img_tvalid` to `img_tready` that the memory test's start reads; 58.6 ps of clock slew at TT on the view counter's flops, against a limit of 60 ps. Release 1.2's first clean
-  runs at 909 ps moved by some 15 ps from one layout to the next.
+- The 1.1 GHz grade has thin margins: +8.2 ps setup in the lane, +16.2 ps
+  at the top and +1.7 ps flat, the flat one on the new path from
+  `img_tvalid` to `img_tready` that the memory test's start reads. Release
+  1.2's first clean runs at 909 ps moved by some 15 ps from one layout to
+  the next.
 - The three handshake outputs now fall at a time set by `rst_n`, not by
   `clk`, so the sources and the sink must share the block's reset. The
   path from `rst_n` through the clears to the pins is not timed: the
@@ -170,10 +168,16 @@ Weaknesses that the runs show:
   synchronizer and the recovery checks, not on a measured delay.
 - The clears follow the reset synchronizer, which no test pin overrides;
   the tester must hold `rst_n` high through shift.
-- The view counter's flops are clocked 6 to 7 ps after the latest of the
-  ingress's other registers at SS (497 against 490.5 ps): their new clock
-  gate drives them unbuffered, and one buffer nearer the root put them
-  9 ps early instead (`runs/function_eco.rst`).
+- `prm_tready`'s register is clocked 1.1 ps before the earliest of the
+  top's other 38 registers at SS; every other new or replaced register
+  lies within its module's range (`runs/function_eco.rst`).
+- The functional ECO's list of changes in `reports/function_eco.rpt` is
+  replaced by the stage's summary report of the same name; its counts
+  stand only in the stage's log and in sign-off's frozen check.
+- The release run of commit 2378b02 did not end clean: the top's 1.0 GHz
+  sign-off run was killed for memory and run again by hand on the same
+  build. The waves of commit 3f671cb, which should keep the run within
+  the machine's memory, have not been exercised by a whole run.
 - A view of other than 8,192 image beats moves every later view until the
   next reset; the block cannot see it, and no run sends one. No run takes
   the last ratio at edge R + 1 or R + 2 of a memory-test request, where
