@@ -43,7 +43,7 @@ FORCE:
 
 .PHONY: all help cases bench signoff-fn mutants synth synth-lane synth-top counts \
   equiv-lane equiv-lane-place floorplan-lane place-lane abstract-lane lane-views lane start \
-  function-eco eco-top top top-rebuild clock-report pictures flat-timing early-lane early-top \
+  eco-lane-release function-eco eco-top top top-rebuild clock-report pictures flat-timing sram-checks early-lane early-top \
   check-floorplan check-floorplan-top sim ci clean handoff ir-maps mutants-lane mutants-top signoff
 
 all: synth
@@ -61,6 +61,7 @@ help:
 	@echo "abstract-lane  lane abstract for the top"
 	@echo "lane           lane layout to GDS, with its abstract and timing views"
 	@echo "start          release 1.2's routed top, rebuilt from its commit"
+	@echo "eco-lane-release  post-route repair of release 1.2's lane on the current constraints"
 	@echo "function-eco   functional ECO of the start's top to the new RTL"
 	@echo "eco-lane       post-route repair of the routed lane, on its extracted wires"
 	@echo "eco-top        post-route repair of the routed top, on its extracted wires"
@@ -71,6 +72,7 @@ help:
 	@echo "pictures       layout pictures of both final databases"
 	@echo "ir-maps        IR drop maps of both rails and levels from the sign-off runs"
 	@echo "flat-timing    setup and hold of the top with the lanes' netlists"
+	@echo "sram-checks    setup and hold at the SRAM inputs, before and after their checks' derate"
 	@echo "early-lane     early sign-off of the placed lane"
 	@echo "early-top      early sign-off of the top netlist"
 	@echo "sim TEST=name  one bench run in the four-state simulator"
@@ -108,8 +110,9 @@ mutants-top: $(CASES_STAMP) $(SRAM_POWER_VIEW)
 SYNTH_LANE := $(BUILD)/synth/$(LANE)/$(LANE).v
 SYNTH_TOP := $(BUILD)/synth/$(TOP)/$(TOP).v
 # The lane that the top reads is release 1.2's, taken from that release's
-# rebuild (the start, below)
-LANE_FINAL := $(BUILD)/start/build/$(LANE)
+# rebuild (the start, below), repaired after routing on the current
+# constraints (the lane's post-route ECO, below)
+LANE_FINAL := $(BUILD)/$(LANE)_eco
 LANE_SLOW_LIB := $(LANE_FINAL)/$(LANE)_slow.lib
 LANE_FINAL_LEF := $(LANE_FINAL)/$(LANE).lef
 LANE_FINAL_VIEWS := $(LANE_FINAL_LEF) $(foreach corner,slow typical fast,$(LANE_FINAL)/$(LANE)_$(corner).lib)
@@ -124,8 +127,11 @@ $(SYNTH_LANE) $(SYNTH_TOP): export PERIOD := $(FLOW_PERIOD)
 $(SYNTH_LANE): $(call sources,$(LANE_RTL) constraints/$(LANE)_func.sdc tools/synth.tcl flow/grade.mk)
 	$(call synthesize,$(LANE),$(dir $@),constraints/$(LANE)_func.sdc,,,$(LANE_RTL))
 
-$(SYNTH_TOP): $(call sources,$(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl flow/grade.mk) $(wildcard $(LANE_SLOW_LIB))
-	$(call synthesize,$(TOP),$(dir $@),constraints/$(TOP)_func.sdc,$(LANE),$(wildcard $(LANE_SLOW_LIB)),$(TOP_RTL))
+# The top's synthesis takes the lanes as black boxes without a timing view,
+# as a clean build always did, so that its netlist never depends on whether
+# a lane view happens to exist in the build folder
+$(SYNTH_TOP): $(call sources,$(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl flow/grade.mk)
+	$(call synthesize,$(TOP),$(dir $@),constraints/$(TOP)_func.sdc,$(LANE),,$(TOP_RTL))
 
 counts: $(SYNTH_LANE) $(SYNTH_TOP)
 	@lane=$$(awk '$$3 == "cells" { print $$1; exit }' $(BUILD)/synth/$(LANE)/cells.rpt); \
@@ -203,6 +209,24 @@ $(START_TOP)/final.odb: $(START_SOURCE)/Makefile
 
 start: $(START_TOP)/final.odb
 
+# The lane's post-route ECO: release 1.2's routed lane before its fill, from
+# the start, repaired on the current constraints by the flow's post-route
+# repair, then filled and streamed with its views, in a folder of its own
+LANE_ECO_ENV := $(LANE_FINAL_ENV) CORNERS="slow fast"
+$(LANE_FINAL)/start.odb: $(START_TOP)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(START_LANE)/9_eco.odb $@
+$(eval $(call stage,$(LANE)_eco,9_eco,flow/common/eco.tcl,$(LANE_FINAL)/start.odb flow/common/report.tcl constraints/$(LANE)_func.sdc,lane,$(LANE_ECO_ENV) ECO_FROM=start))
+$(eval $(call stage,$(LANE)_eco,final,flow/lane/final.tcl,$(LANE_FINAL)/9_eco.odb flow/common/gds_merge.py flow/common/report.tcl,lane,$(LANE_ECO_ENV)))
+
+$(foreach file,final.gds final.def final.v final.spef,$(LANE_FINAL)/$(file)): $(LANE_FINAL)/final.odb ;
+
+$(LANE_FINAL_LEF): $(call sources,flow/lane/abstract.tcl) $(LANE_FINAL)/final.odb
+	$(call layout,flow/lane/abstract.tcl,$(LANE),$(LANE_FINAL)/logs/abstract.log,$(LANE_FINAL_ENV) VIEW_STAGE=final)
+
+$(LANE_FINAL)/$(LANE)_%.lib: $(call sources,flow/common/timing_view.tcl constraints/$(LANE)_func.sdc) $(LANE_FINAL)/final.odb
+	$(call layout,flow/common/timing_view.tcl,$(LANE),$(LANE_FINAL)/logs/timing_view_$*.log,$(LANE_FINAL_ENV) VIEW_STAGE=final CORNER=$*)
+
 # Top functional ECO on the start's routed database: the changed cones of
 # the new synthesis are copied in, placed beside their loads and routed,
 # then the post-route repair and the final views follow as in the flow
@@ -260,8 +284,10 @@ eco-lane: $(LANE_RESULTS)/9_eco.odb
 # This checkout's own lane to GDS, from the same sources as release 1.2's
 lane-flow: $(LANE_RESULTS)/final.odb
 	$(MAKE) lane-views VIEW_STAGE=final
-# The lane of the release: release 1.2's, built with the start
-lane: $(START_TOP)/final.odb
+# The lane of the release: release 1.2's, built with the start, after its
+# post-route ECO
+lane: $(LANE_FINAL_VIEWS)
+eco-lane-release: $(LANE_FINAL)/9_eco.odb
 function-eco: $(TOP_RESULTS)/8_droute.odb
 eco-top: $(TOP_RESULTS)/9_eco.odb
 top: $(TOP_RESULTS)/final.odb
@@ -335,6 +361,30 @@ ir-maps:
 	  done; \
 	done
 
+# Timing at the SRAM inputs of both final layouts in the functional mode,
+# with release 1.2's constraints (before) and with the current ones (after),
+# whose SRAM checks are derated: setup at SS and hold at FF at each grade,
+# one corner a session, into build/sram_checks
+SRAM_CHECKS := $(BUILD)/sram_checks
+sram-checks: $(TOP_RESULTS)/final.odb $(LANE_FINAL_VIEWS) $(call sources,scripts/sram_checks.tcl)
+	@mkdir -p $(SRAM_CHECKS)
+	@for grade in $(GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
+	  for level in lane:$(LANE):$(LANE_FINAL) top:$(TOP):$(TOP_RESULTS); do \
+	    kind=$${level%%:*}; rest=$${level#*:}; design=$${rest%%:*}; results=$${rest#*:}; \
+	    for set in before:$(START_SOURCE)/constraints after:constraints; do \
+	      when=$${set%%:*}; sdc=$${set#*:}/$${design}_func.sdc; \
+	      for corner in slow fast; do out=$(SRAM_CHECKS)/$${name}_$${kind}_$${when}_$$corner.rpt; \
+	        LEVEL=$$kind CORNER=$$corner NETLIST=$$results/final.v SPEF=$$results/final.spef SDC=$$sdc \
+	        PERIOD=$$period LANE_LIB=$(LANE_FINAL)/$(LANE)_$$corner.lib OUT=$$out PLATFORM_DIR=$(PLATFORM_DIR) \
+	          sta -threads $(THREADS) -no_splash -exit scripts/sram_checks.tcl > $$out.log 2>&1 \
+	          || { tail -20 $$out.log; exit 1; }; \
+	        echo "$$name $$when: $$(head -1 $$out)"; \
+	        grep -E "library (setup|hold) time" $$out; \
+	      done; \
+	    done; \
+	  done; \
+	done
+
 # Flat timing of the top with the lanes' netlists, one corner and mode a
 # session, at each grade (flow/grade.mk) in a folder of its own
 flat-timing: $(TOP_RESULTS)/final.odb $(LANE_FINAL)/final.odb $(call sources,scripts/flat_timing.tcl)
@@ -369,10 +419,10 @@ check-floorplan: $(LANE_RESULTS)/5_place.odb $(LANE_LEF)
 	tclsh scripts/check_floorplan.tcl $(LANE_RESULTS)
 
 # Floorplan and scan targets of release 1.2's placed lane and top, whose
-# floorplan and chains the ECO keeps
+# floorplan and chains the ECOs keep
 check-floorplan-top: $(START_TOP)/final.odb
-	tclsh scripts/check_floorplan.tcl $(LANE_FINAL)
-	LANE_LEF=$(LANE_FINAL_LEF) tclsh scripts/check_floorplan.tcl $(START_TOP)
+	tclsh scripts/check_floorplan.tcl $(START_LANE)
+	LANE_LEF=$(START_LANE)/$(LANE).lef tclsh scripts/check_floorplan.tcl $(START_TOP)
 
 # One bench run in the four-state simulator
 TEST ?= workload
@@ -392,8 +442,10 @@ grade_config = signoff/$(1)$(if $(filter 1p0ghz,$(2)),,_$(2))
 signoff_run = "signoff run $(call grade_config,$(1),$(firstword $(subst :, ,$(2)))).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(call grade_config,$(1),$(firstword $(subst :, ,$(2))))"
 
 # The start's own sign-off timing and wiring at each grade, for the check
-# that it equals release 1.2's
-start_run = "signoff run $(call grade_config,$(TOP),$(firstword $(subst :, ,$(1)))).toml -D top_results=$(START_TOP) --only timing,placement,routing -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-start/$(firstword $(subst :, ,$(1)))"
+# that it equals release 1.2's: the start's top and lane with release 1.2's
+# constraints
+start_run = "signoff run $(call grade_config,$(TOP),$(firstword $(subst :, ,$(1)))).toml -D top_results=$(START_TOP) \
+  -D lane_results=$(START_LANE) -D constraints=$(START_SOURCE)/constraints --only timing,placement,routing -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-start/$(firstword $(subst :, ,$(1)))"
 
 # Sign-off steps in waves. The lane's runs, the start's and the
 # gate-level simulations go first, then each grade's top run, which reads

@@ -16,9 +16,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it is derated by 10% at every corner.
+# The SRAM has a typical view only, so it is derated by 10% at every corner,
+# against the design: its clock-to-output delay is 10% shorter on hold paths
+# and 10% longer on setup paths, and its setup and hold times at its inputs
+# are both 10% longer (the early check factor scales the hold time).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Drivers and loads at the pins
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

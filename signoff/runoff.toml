@@ -6,10 +6,15 @@ synth = "build/synth/runoff/runoff.v"
 def = "$top_results/final.def"
 gds = "$top_results/final.gds"
 
-# The top's results: the ECO's, or with -D top_results=build/start/build/runoff
-# the start's, whose timing and wiring must equal release 1.2's
+# The top's results, the lane's and the constraints: the ECOs' and the
+# current ones, or with -D top_results=build/start/build/runoff
+# -D lane_results=build/start/build/runoff_lane
+# -D constraints=build/start/source/constraints the start's and release 1.2's,
+# whose timing and wiring must equal release 1.2's
 [vars]
 top_results = "build/runoff"
+lane_results = "build/runoff_lane_eco"
+constraints = "constraints"
 
 # The top is release 1.2's routed database with a functional ECO
 # (flow/top/function_eco.tcl). Only the patch's cells may differ.
@@ -62,11 +67,11 @@ reason = "cells of the functional ECO of release 1.3 (runs/function_eco.rst)"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/runoff_func.sdc"]
+sdc = ["$constraints/runoff_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/runoff_shift.sdc"]
+sdc = ["$constraints/runoff_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -78,9 +83,9 @@ lib = "build/sram/fakeram_256x64.lib"
 
 [[macro]]
 name = "runoff_lane"
-lef = "build/start/build/runoff_lane/runoff_lane.lef"
-gds = "build/start/build/runoff_lane/final.gds"
-lib = { slow = "build/start/build/runoff_lane/runoff_lane_slow.lib", typical = "build/start/build/runoff_lane/runoff_lane_typical.lib", fast = "build/start/build/runoff_lane/runoff_lane_fast.lib" }
+lef = "$lane_results/runoff_lane.lef"
+gds = "$lane_results/final.gds"
+lib = { slow = "$lane_results/runoff_lane_slow.lib", typical = "$lane_results/runoff_lane_typical.lib", fast = "$lane_results/runoff_lane_fast.lib" }
 # the lane's sign-off run at this grade; without it sign-off takes the
 # lane's latest run, which may be the 1.1 GHz grade's
 report = "build/signoff/runoff_lane/report.json"

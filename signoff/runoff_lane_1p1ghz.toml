@@ -5,11 +5,12 @@ include = "signoff/runoff_lane_1p1ghz.limits.toml"
 design = "designs/runoff_lane.json"
 
 # The lane is release 1.2's, taken from the rebuild of that release that
-# the top's ECO starts from (make start)
+# the top's ECO starts from (make start), after its post-route ECO on the
+# current constraints; its synthesis is release 1.2's
 [files]
 synth = "build/start/build/synth/runoff_lane/runoff_lane.v"
-def = "build/start/build/runoff_lane/final.def"
-gds = "build/start/build/runoff_lane/final.gds"
+def = "build/runoff_lane_eco/final.def"
+gds = "build/runoff_lane_eco/final.gds"
 
 [[mode]]
 name = "func"

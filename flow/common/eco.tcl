@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/report.tcl
 
-load_checkpoint 8_droute
+# The routed database to repair: the routing stage's, or with ECO_FROM
+# another checkpoint under RESULTS
+load_checkpoint [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_droute"}]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -98,8 +100,25 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design_with_test_pins
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold $eco_hold_margin $eco_setup_margin
+# Hold is repaired as the flow's own hold repair repairs it, to hold_margin
+# (or to the miss margin, if that is larger) while keeping setup_margin
+repair_hold [expr {max($hold_margin, $eco_hold_margin)}] $setup_margin
+
+# Legalize what repair added or resized, with every other cell held in its
+# place, so that the routed cells keep their places and wires
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Find the changed cells and the nets whose pins changed or moved

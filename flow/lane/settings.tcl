@@ -51,7 +51,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set droute_iterations 64
 set leakage_setup_margin 40
 
-# post-route ECO: what counts as a miss on the extracted routes
+# post-route ECO: what counts as a miss on the extracted routes; a miss
+# starts a repair of the whole level, which mends hold to hold_margin
 set eco_setup_margin 0
 set eco_hold_margin 0
 
