@@ -69,23 +69,55 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set counts [count_violations]
-set violating 0
-dict for {key value} $counts {
-  if {$value > 0} {
-    incr violating
+# Setup from hold cells: a hold delay cell on a path that is short of
+# eco_hold_cell_margin at the slow corner is swapped for the fastest hold
+# cell (hold_cells, fastest first) that keeps hold_margin of hold slack on
+# every path through it at the fast corner. 0 turns this off.
+proc recover_hold_cells {} {
+  global eco_hold_cell_margin hold_cells hold_margin corners
+  set swapped {}
+  if {$eco_hold_cell_margin <= 0} {
+    return $swapped
   }
-}
-
-if {$violating == 0} {
-  # Leave the routed database as it is
-  puts "eco: nothing violates, no change"
-  save_checkpoint 9_eco
-  set handle [open $reports/eco_changes.rpt w]
-  puts $handle "eco_cells_added 0\neco_cells_resized 0\neco_cells_removed 0\neco_nets_rerouted 0"
-  close $handle
-  report_stage eco
-  exit
+  set slow [expr {[llength $corners] > 1 ? [list -corner slow] : {}}]
+  set fast [expr {[llength $corners] > 1 ? [list -corner fast] : {}}]
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max {*}$slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_cell_margin] {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [lsearch -exact $hold_cells [get_property $cell ref_name]] >= 0} {
+        dict set candidates [get_full_name $cell] [get_property $cell ref_name]
+      }
+    }
+  }
+  dict for {name master} $candidates {
+    set kept ""
+    foreach faster $hold_cells {
+      if {$faster eq $master} {
+        break
+      }
+      replace_cell [get_cells $name] $faster
+      set worst ""
+      foreach path_end [find_timing_paths -path_delay min {*}$fast -through [get_pins -of_objects [get_cells $name] -filter "direction == output"]] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst ne "" && $worst >= $hold_margin} {
+        set kept $faster
+        puts [format "eco: hold cell %s from %s to %s, hold slack through it %.1f ps" $name $master $faster $worst]
+        lappend swapped $name
+        break
+      }
+    }
+    if {$kept eq ""} {
+      replace_cell [get_cells $name] $master
+      puts "eco: hold cell $name keeps $master"
+    }
+  }
+  return $swapped
 }
 
 set before [snapshot_instances $block]
@@ -98,11 +130,33 @@ foreach net [$block getNets] {
 
 # Repair on the extracted parasitics and keep the guides of untouched nets
 global_route -start_incremental
-repair_design_with_test_pins
-repair_timing -setup -setup_margin $eco_setup_margin
-# Hold is repaired as the flow's own hold repair repairs it, to hold_margin
-# (or to the miss margin, if that is larger) while keeping setup_margin
-repair_hold [expr {max($hold_margin, $eco_hold_margin)}] $setup_margin
+set swapped [recover_hold_cells]
+set counts [count_violations]
+set violating 0
+dict for {key value} $counts {
+  if {$value > 0} {
+    incr violating
+  }
+}
+
+if {$violating == 0 && [llength $swapped] == 0} {
+  # Leave the routed database as it is
+  puts "eco: nothing violates, no change"
+  save_checkpoint 9_eco
+  set handle [open $reports/eco_changes.rpt w]
+  puts $handle "eco_cells_added 0\neco_cells_resized 0\neco_cells_removed 0\neco_nets_rerouted 0"
+  close $handle
+  report_stage eco
+  exit
+}
+
+if {$violating > 0} {
+  repair_design_with_test_pins
+  repair_timing -setup -setup_margin $eco_setup_margin
+  # Hold is repaired as the flow's own hold repair repairs it, to hold_margin
+  # (or to the miss margin, if that is larger) while keeping setup_margin
+  repair_hold [expr {max($hold_margin, $eco_hold_margin)}] $setup_margin
+}
 
 # Legalize what repair added or resized, with every other cell held in its
 # place, so that the routed cells keep their places and wires

@@ -55,6 +55,7 @@ set leakage_setup_margin 40
 # starts a repair of the whole level, which mends hold to hold_margin
 set eco_setup_margin 0
 set eco_hold_margin 0
+set eco_hold_cell_margin 0
 
 # fill and stream
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -68,6 +68,13 @@ set leakage_setup_margin 30
 set eco_setup_margin 0
 set eco_hold_margin 0
 
+# The top's port budgets count from the mean clock arrival of its own
+# registers; timed flat with the lanes' registers that mean lies up to
+# 16.5 ps later at SS, so a port path short of 20 ps here may miss there.
+# A hold cell on a path short of this margin is swapped for a faster one
+# where its hold slack allows (common/eco.tcl).
+set eco_hold_cell_margin 20
+
 # functional ECO: the margins that the repair of the patch keeps
 set function_eco_setup_margin 10
 set function_eco_hold_margin 3
