@@ -104,8 +104,12 @@ block. It counts from the mean clock arrival at the block's registers,
 midway between early and late arrival. The constraints write it as an input
 or output delay taken from the clock of the register that arrives nearest
 that mean, with a maximum equal to the budget and a minimum of 0. Every
-input is captured in a register beside its pin, every output is driven from
-one, and sign-off holds those port registers within 30 ps of the mean.
+output is driven from a register beside its pin. The data inputs are
+captured in registers beside their pins through buffers only, while
+``img_tvalid``, ``prm_tvalid`` and ``rat_tready`` pass through logic to the
+ready and transfer registers and clock gate enables beside them
+(Runoff-OSEM interface, Top-level ports). Sign-off holds those port
+registers within 30 ps of the mean.
 The registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are
 cleared asynchronously by the reset synchronizer's output, which closes them
 when ``rst_n`` falls.
@@ -151,7 +155,8 @@ Reset
 
 ``rst_n`` is asynchronous and may fall at any time. It clears the reset
 synchronizer at once, and the block is released two synchronizer stages and
-four more cycles after ``rst_n`` is seen high, six edges in all. The clock
+four more cycles after edge E1, the first at which ``rst_n`` is sampled
+high. The clock
 must run through those edges. The six flops of the synchronizer and the
 registers of ``img_tready``, ``prm_tready`` and ``rat_tvalid`` are the only
 ones with an asynchronous reset. The rest of the block resets
@@ -167,10 +172,12 @@ later.
 2. The settings return to their reset values (t = s = 0, every weight 0,
    k = 0, all four lanes enabled) and ``mbist_done`` and ``mbist_fail`` are
    cleared.
-3. ``img_tready`` and ``prm_tready`` rise at the seventh edge after
-   ``rst_n`` is seen high. A beat that is already waiting with ``tvalid`` at
-   1 is taken at the first edge at which ``tready`` is 1, so you may present
-   the first beat and prompt during reset.
+3. The first image beat can be taken at edge E1 + 7 and the first prompt
+   at edge E1 + 8, where E1 is the first edge at which ``rst_n`` is sampled
+   high (Runoff-OSEM interface, Reset). Hold ``rst_n`` low for at least one
+   clock period. A beat that is already waiting with ``tvalid`` at 1 is
+   taken at the first edge at which ``tready`` is 1, so you may present the
+   first beat and prompt during reset.
 
 A view sent before any configuration packet runs with zero weights. Send a
 packet first. The block has one clock domain, so no part of it is reset
@@ -315,11 +322,12 @@ draws 31.9 mW (``runs/hold_recovery.rst``), a third of the workload.
 =================  =====================================================
 Pin                Behaviour
 =================  =====================================================
-``mbist_start``    asynchronous, taken through a two-stage synchronizer. A
-                   rising edge starts the test if the block is idle and
-                   ``img_tvalid`` and ``prm_tvalid`` stay 0 for three edges
-                   after the synchronizer takes it, and is otherwise
-                   ignored and not remembered.
+``mbist_start``    asynchronous, taken through a two-stage synchronizer;
+                   hold it high, and low before it rises, for at least two
+                   clock periods. A rising edge starts the test if the
+                   block is idle and ``img_tvalid`` and ``prm_tvalid`` stay
+                   0 for three edges after the synchronizer takes it, and
+                   is otherwise ignored and not remembered.
 ``mbist_done``     rises at most 40 cycles after the test's 30,720 cycles,
                    counted from the rising edge of ``mbist_start``, and
                    holds until reset
@@ -399,8 +407,9 @@ What is estimated
 -----------------
 
 - The SRAM (``fakeram_256x64``) has only a typical timing view. Timing derates
-  it by 10% at every corner, so every slack and every Liberty view that
-  passes through an SRAM is an estimate.
+  it by 10% at every corner, its delays and its setup and hold times (55 ps
+  in place of 50 ps), so every slack and every Liberty view that passes
+  through an SRAM is an estimate.
 - The SRAM has no layout. Its cell is empty in the GDS, and you must merge
   a real layout for it. DRC around the 52 SRAMs is not known.
 - SRAM power follows the specification's rule, not a model of the macro.

@@ -38,8 +38,19 @@ Port               Dir    Width  Use
 ``mbist_fail``     out    1      a compare failed, held until reset
 =================  =====  =====  =================================================
 
-Every input is captured in a register beside its pin and every output is
-driven from one. The three streams follow AXI4-Stream: a transfer happens on
+Every output is driven from a register beside its pin. Every data input
+(``img_tdata``, ``img_tuser``, ``img_tlast``, ``prm_tdata``, ``scan_in``)
+is captured in a register beside its pin, through buffers and hold delay
+cells only, and ``prm_tlast`` is not read. Three
+handshake inputs pass through logic before their first register:
+``img_tvalid`` reaches the registers of ``img_tready`` and ``prm_tready``,
+the skid buffer's count, write pointer and entry clock gates, and the
+memory test's state; ``prm_tvalid`` reaches the same two ready registers,
+the prompt registers, the memory test's state and the enable of the prompt
+clock gate; ``rat_tready`` reaches the ratio output's transfer register and
+the enables of its two clock gates. ``rst_n`` and ``mbist_start`` enter
+synchronizers, and ``test_mode`` and ``scan_en`` drive the scan multiplexers
+and the clock gates' test enables. The three streams follow AXI4-Stream: a transfer happens on
 an edge where valid and ready are both 1, and a valid beat is held until it is
 taken. The image and prompt sources must be independent of each other,
 because the block may hold either back while it waits for the other.
@@ -132,10 +143,15 @@ exactly 2,048 entries are taken whatever the gaps between prompts, and
 Reset
 -----
 
-While ``rst_n`` is low and for at least four cycles after it is seen high
-(after two synchronizer stages), the block is in reset. In reset,
-``img_tready``, ``prm_tready`` and ``rat_tvalid`` are 0, so no port accepts or
-gives a transfer, and every clock gate is open. The registers of the three
+Hold ``rst_n`` low for at least one clock period. Call E1 the first clock
+edge at which ``rst_n`` is sampled high after a reset. While ``rst_n`` is
+low, and from E1 through two synchronizer stages and four more cycles, the
+block is in reset. In reset, ``img_tready``, ``prm_tready`` and
+``rat_tvalid`` are 0, so no port accepts or gives a transfer, and every
+clock gate is open. The first image beat can be taken at edge E1 + 7 and
+the first prompt at edge E1 + 8: ``img_tready`` is 0 when sampled at
+E1 + 6 and 1 at E1 + 7, and ``prm_tready``, registered from the prompt
+FIFO's room flags, is 0 at E1 + 7 and 1 at E1 + 8. The registers of the three
 outputs are cleared asynchronously by the reset synchronizer's output, which
 itself clears as soon as ``rst_n`` falls. The three outputs therefore fall
 whatever the phase of the fall within the clock period, and no transfer
@@ -165,13 +181,19 @@ The block has one clock domain, so there is no reset of a domain alone.
 Memory test
 -----------
 
-A rising edge on ``mbist_start`` requests the memory test. Call R the first
-clock edge at which the two-stage synchronizer takes the new level. The
-request is taken when both of these hold:
+A rising edge on ``mbist_start`` requests the memory test. Hold
+``mbist_start`` high, and low before it rises, for at least two clock
+periods; a shorter pulse can be missed, and a missed request shows only as
+no ``mbist_done``. Call R the first clock edge at which the two-stage
+synchronizer takes the new level. A rise with R at E1 + 4 or earlier (E1 as
+in Reset) starts nothing. The request is taken when both of these hold:
 
 1. the block is idle after edge R + 1: every beat, packet and prompt taken at
    edge R or earlier has been processed and its ratios given, and the last
-   ratio was taken at edge R + 1 or earlier, and
+   ratio was taken at edge R + 1 or earlier. An open packet (beats taken, no
+   ``img_tlast`` yet) is not processed. With no view in flight, a packet is
+   processed by edge X + 32, where X is the edge that takes its last
+   beat, and
 2. ``img_tvalid`` and ``prm_tvalid`` are both 0 at edges R + 1, R + 2 and
    R + 3.
 

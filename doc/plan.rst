@@ -156,9 +156,8 @@ Throughput
 ----------
 
 One image beat carries two pixels of each slice, so a view is 8,192 beats and
-gives 8,192 ratios (128 rays, 16 bins, four lanes). Both stream ports must be
-busy in every cycle of the steady state. The specification allows 3% loss
-between views, so a view may take at most 8,437 cycles, measured as
+gives 8,192 ratios (128 rays, 16 bins, four lanes). A view of any lane
+mask may take at most 8,437 cycles, 3% over its 8,192 beats, measured as
 ``view_cycles`` by the testbench's ``workload`` run with the angle changing
 between views.
 
@@ -328,8 +327,10 @@ All 52 SRAMs are ``fakeram_256x64`` (16.72 × 42.0 µm, 218 ps access, pins on
 one 42 µm edge on M4), behind the wrapper ``sram_256x64``. Each lane's 12 form
 its rotation buffer, and the top's four form the prompt FIFO. Chip enable is
 high only in a cycle with an access. The kit gives only a typical view, so
-timing derates the macros by 10% and every figure that rests on them is an
-estimate. The kit's simulation model ORs a write into the old word, so the
+timing derates the macros by 10% at every corner, against the design: their
+clock-to-output delay is 10% shorter on hold paths and 10% longer on setup
+paths, and their setup and hold times are both 10% longer. Every figure
+that rests on them is an estimate. The kit's simulation model ORs a write into the old word, so the
 project keeps its own model in ``sim/``.
 
 Clocks, reset and gating
