@@ -32,14 +32,21 @@ cell_models() {
   for lib in "$lib_dir"/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib*; do
     script+="read_liberty -ignore_miss_func -ignore_miss_dir $lib; "
   done
+  # Each check writes a file of its own and renames it into place, since the
+  # checks run side by side: with one shared temporary file, two of them
+  # once left the models with the fillers alone
+  local partial=$out.$BASHPID
   echo "$check_name: writing cell models to $out"
-  yosys -q -p "$script write_verilog -noattr $out.tmp" > "$out.log" 2>&1 \
-    || fail "cell models could not be written, see $out.log"
+  yosys -q -p "$script write_verilog -noattr $partial" > "$partial.log" 2>&1 \
+    || fail "cell models could not be written, see $partial.log"
 
   # Add empty taps, fillers and decaps, which have no Liberty function
   sed -n 's/^MACRO \(\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]*\).*/module \1; endmodule/p' \
-    "${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}"/lef/asap7sc7p5t_28_*_1x_*.lef >> "$out.tmp"
-  mv "$out.tmp" "$out"
+    "${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}"/lef/asap7sc7p5t_28_*_1x_*.lef >> "$partial"
+  grep -q "^module SDFHx1_ASAP7_75t_L" "$partial" \
+    || fail "cell models in $partial lack the scan flop, see $partial.log"
+  mv -f "$partial" "$out"
+  mv -f "$partial.log" "$out.log"
 }
 
 # Write the file list of the design: netlists from LANE_NETLIST and

@@ -186,9 +186,13 @@ def read_liberty(paths, cache_dir=None):
             if cell and depth <= cell_depth:
                 cell = None
     if cache:
+        # Write a file of this process's own and rename it, so that checks
+        # that run side by side never read a cache half written
         os.makedirs(cache_dir, exist_ok=True)
-        with open(cache, "wb") as handle:
+        partial = f"{cache}.{os.getpid()}"
+        with open(partial, "wb") as handle:
             pickle.dump((paths, cells), handle)
+        os.replace(partial, cache)
     return cells
 
 
