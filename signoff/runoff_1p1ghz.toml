@@ -43,9 +43,10 @@ except = [
   "rebuffer1387",
   "rebuffer1388",
   "rebuffer4665",
-  # Moved: two registers that gain an asynchronous clear, whose wider cell
-  # was legalized beside its old place
+  # Moved: the registers that gain an asynchronous clear, whose wider cell
+  # is legalized beside its old place when its old place cannot take it
   "prm_tready$_DFF_P_",
+  "u_ingress.img_tready$_DFF_P_",
   "u_ratio_unit.u_out.rat_tvalid$_DFF_P_",
   # Added to the clock tree: the view counter's clock gate, the buffer
   # after it, its 13 flops, and the prompt FIFO's two room flags
