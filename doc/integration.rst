@@ -8,59 +8,60 @@ AXI4-Stream ports, scan and a memory test. It contains four hardened lanes
 (``runoff_lane``) and 52 SRAMs, and you never see the lanes at its
 boundary. The accelerator carries eight copies.
 
-Every figure below comes from the signed-off run of release 1.1: one
-``make signoff`` from a clean checkout of commit 2239f49, which built both
-levels, ran the sign-off command at each and ran the project's own checks
-(``runs/hold_recovery.rst``). Release 1.1 differs from release 1.0
-(commit 6fd96f9) in its layout alone: the same RTL, pins, outlines and
-budgets, with far fewer hold cells.
+Every figure below comes from the signed-off run of release 1.4, the
+release handed over: one ``make signoff`` from a fresh clone of commit
+198df7b, which rebuilt release 1.2 from its commit, repaired its lane and
+patched and repaired its top on the current constraints, ran the sign-off
+command at each level and grade and ran the project's own checks
+(``runs/release.rst``, Release 1.4). A row names its source in that run.
 
 Outline and pins
 ----------------
 
-=======================  =====================================  ===================
-Item                     Value                                  Run
-=======================  =====================================  ===================
-block outline            542.7 x 271.35 µm (2:1)                hold_recovery, 2239f49
-block area               147,262 µm²                            hold_recovery, 2239f49
-lane outline             192.78 x 128.52 µm, 54.8% utilized     hold_recovery, 2239f49
-lanes                    2 x 2 array, lanes 0 and 1 west, even  hold_recovery, 2239f49
+=======================  =====================================  ====================
+Item                     Value                                  Source
+=======================  =====================================  ====================
+block outline            542.7 x 271.35 µm (2:1)                top sign-off
+block area               147,262 µm²                            top sign-off
+lane outline             192.78 x 128.52 µm, 55.0% utilized     lane sign-off
+lanes                    2 x 2 array, lanes 0 and 1 west, even  floorplan check
                          lanes north (R0), odd south (MX)
-channels between lanes   11.98 µm                               hold_recovery, 2239f49
-west strip               40.1 µm: ingress, decoder, sequencer,  hold_recovery, 2239f49
+channels between lanes   11.99 µm                               floorplan check
+west strip               40.1 µm: ingress, decoder, sequencer,  floorplan
                          reset and memory test
-east strip               102.9 µm: prompt FIFO SRAMs, merge,    hold_recovery, 2239f49
+east strip               102.9 µm: prompt FIFO SRAMs, merge,    floorplan
                          ratio unit
-=======================  =====================================  ===================
+=======================  =====================================  ====================
 
-Each lane holds 26,938 cells after layout (24,535 at synthesis) and the
-top's own logic 20,632 (16,639), with 114,775 cells in all at synthesis.
-Of the cells that the layout adds, 198 in each lane and 787 at the top are
-hold delay cells or buffers, most of them ahead of SRAM inputs and of
-registers that ports drive.
+Each lane holds 27,531 cells after layout (25,061 at synthesis) and the
+top's own logic 21,431 (17,137), with 117,351 logic cells in all at
+synthesis (sign-off's size check). Of the cells that the layout adds, 271
+in each lane and 933 at the top are hold delay cells or buffers, most of
+them ahead of SRAM inputs and of registers that ports drive
+(``scripts/cell_purpose.tcl`` on the final DEF files).
 
 Pins are on the block edge, on M4 for the west and east edges and on M5 for
 the south edge. Positions are the pin centres in µm from the south-west
-corner, as in the block's LEF (``runs/handoff.rst``, commit 2239f49).
+corner, as in the block's LEF of this release (``build/runoff/runoff.lef``).
 
 ================================  =====  =====  =====  ==================
 Pins                              Count  Edge   Layer  Position (µm)
 ================================  =====  =====  =====  ==================
-``img_*``                         132    west   M4     y = 127.5 to 147.0
-``prm_*``                         35     west   M4     y = 140.7 to 150.9
+``img_*``                         132    west   M4     y = 126.1 to 145.5
+``prm_*`` but ``prm_tlast``       34     west   M4     y = 128.9 to 145.7
 ``clk``                           1      west   M4     y = 135.7
-``rst_n``                         1      west   M4     y = 137.1
-``rat_*``                         35     east   M4     y = 113.9 to 130.1
-test and memory test pins         13     south  M5     x = 2.1 to 40.1
-``scan_*[7:0]`` (lanes 0, 1)      16     south  M5     x = 131.3 to 134.0
-``scan_*[15:8]`` (lanes 2, 3)     16     south  M5     x = 336.1 to 338.8
-``VDD``, ``VSS``                  181    top    M9     the whole block
+``rst_n``                         1      west   M4     y = 126.0
+``rat_*``                         35     east   M4     y = 111.0 to 126.6
+test and memory test pins         13     south  M5     x = 2.1 to 40.0
+``scan_*[7:0]`` (lanes 0, 1)      16     south  M5     x = 131.3 to 134.2
+``scan_*[15:8]`` (lanes 2, 3)     16     south  M5     x = 336.1 to 339.0
+``VDD``, ``VSS``                  179    top    M9     the whole block
 ================================  =====  =====  =====  ==================
 
 The test and memory test pins are ``test_mode``, ``scan_en``, ``mbist_*``
 and bits 19 to 16 of ``scan_in`` and ``scan_out``, below the west strip.
 ``prm_tlast`` is not read and stands apart, at y = 0.8 µm. The supply pins
-are the M9 straps of the power mesh, 90 of VDD and 91 of VSS.
+are the M9 straps of the power mesh, 89 of VDD and 90 of VSS.
 
 The block routes its signals on M2 to M7. M8 and M9 carry its power mesh and
 no signals, and the mesh covers the whole block, so nothing is left free on
@@ -80,20 +81,20 @@ both strips. The block's Liberty views carry its insertion delay as clock
 tree path arcs, so that your tree builder can balance the block's registers
 with your own.
 
-=====================================  ========  ========  =====================
-Figure                                 SS        FF        Run
-=====================================  ========  ========  =====================
-mean insertion delay at the registers  461.7 ps  279.6 ps  clock report, 2239f49
-register arrivals                      444.4 to  267.4 to  clock report, 2239f49
-                                       476.9 ps  288.7 ps
-worst port register from the mean      14.0 ps   9.4 ps    clock report, 2239f49
-clock latency (sign-off)               484 ps    n/a       hold_recovery, 2239f49
-clock skew (sign-off)                  24.2 ps   n/a       hold_recovery, 2239f49
-port register skew (sign-off)          9.0 ps    9.1 ps    hold_recovery, 2239f49
-=====================================  ========  ========  =====================
+=====================================  ========  ========  ==================
+Figure                                 SS        FF        Source
+=====================================  ========  ========  ==================
+mean insertion delay at the registers  452.1 ps  273.9 ps  clock report
+register arrivals                      439.1 to  263.0 to  clock report
+                                       469.7 ps  285.0 ps
+worst port register from the mean      10.4 ps   7.5 ps    clock report
+clock latency (sign-off)               452 ps    n/a       top sign-off
+clock skew (sign-off)                  30.5 ps   n/a       top sign-off
+port register skew (sign-off)          10.4 ps   7.5 ps    top sign-off
+=====================================  ========  ========  ==================
 
 The clock report was written by ``make clock-report`` from the final
-databases and is not kept in ``runs/``. Sign-off counts only the top's own
+databases; its lines are in ``runs/release.rst``. Sign-off counts only the top's own
 registers in its latency and skew.
 
 Port budgets
@@ -142,13 +143,14 @@ In the shift mode ``clk`` runs at 100 MHz and both ``test_mode`` and
 ``scan_en`` are 1. The block keeps 7 ns of every shift cycle and leaves you
 3 ns at every pin.
 
-The block meets these budgets with +7.3 ps of setup slack at SS and +5.4 ps
-of hold slack at FF in the functional mode, and +941 ps of setup slack in
-shift. Timed flat with the lanes' netlists, the functional mode gives
-+8.7 ps and +3.7 ps, and shift +940.3 ps and +15.5 ps. The worst setup path
-runs from ``scan_in[11]`` into lane 2, where the lane's own hold delay on
-its first scan flop takes part of the path. It carries scan data only in
-the shift mode, where it has 3 ns.
+At 1.0 GHz the block meets these budgets with +109.4 ps of setup slack at
+SS and +4.8 ps of hold slack at FF in the functional mode, and +944 ps
+of setup slack in shift (top sign-off). Timed flat with the lanes'
+netlists, the functional mode gives +97.1 ps and +4.8 ps, and shift
++944.3 ps and +15.2 ps (``make flat-timing``). At 1.1 GHz the top gives
++18.4 ps and flat timing +6.1 ps. The worst flat setup path at both
+grades runs from ``img_tvalid`` to the skid buffer's count
+(``u_ingress.count[1]``), and the next to its write pointer.
 
 Reset
 -----
@@ -246,19 +248,22 @@ the two levels' drops add, the 2.4% is shared as 0.8% in each lane and 1.6%
 at the top. Both levels are analysed at the workload's power. The top's drop
 counts from the bumps and the lane's from its M6 supply pins.
 
-============  ======  ========  ========  =====================
-Level         Share   VDD       VSS       Run
-============  ======  ========  ========  =====================
-lane          0.8%    0.571%    0.465%    hold_recovery, 2239f49
-top           1.6%    1.424%    1.489%    hold_recovery, 2239f49
-sum           2.4%    1.995%    1.954%    both levels
-============  ======  ========  ========  =====================
+============  ======  ========  ========  ==============================
+Level         Share   VDD       VSS       Source
+============  ======  ========  ========  ==============================
+lane          0.8%    0.503%    0.466%    lane sign-off at 1.0 GHz
+top           1.6%    1.432%    1.498%    top sign-off at 1.0 GHz
+sum           2.4%    1.935%    1.964%    both levels
+============  ======  ========  ========  ==============================
 
-What remains of the 2.4% is 0.40 points on VDD and 0.45 on VSS, or 2.49%
-and 2.44% against 3% at 1.25 times the power. Nothing of the limit is kept
-for the package or for your own grid above the bumps.
+What remains of the 2.4% is 0.47 points on VDD and 0.44 on VSS,
+or 2.42% and 2.45% against 3% at 1.25 times the power. Nothing of the
+limit is kept for the package or for your own grid above the bumps. At the
+1.1 GHz grade the shares are 0.7% and 1.7%, and the drops 0.552% / 0.512%
+in a lane and 1.574% / 1.645% at the top (VDD / VSS), 2.126% / 2.157% in
+all (the sign-off runs at 1.1 GHz).
 
-At the top, each lane counts with its own run's power (20.6 mW). Sign-off
+At the top, each lane counts with its own run's power (20.75 mW at 1.0 GHz). Sign-off
 injects that current at the point of the lane's M6 supply pins nearest the
 lane's centre, not over the lane's straps, and the top's worst drop stands
 at those points. The top's own cells read under 0.5%. The maps are in
@@ -269,22 +274,24 @@ Workloads
 ~~~~~~~~~
 
 Power is taken from gate-level activity of the final netlists with their
-extracted parasitics, at the typical corner (``runs/power.rst`` describes
-the method, ``runs/hold_recovery.rst`` has these figures). The SRAMs follow the specification's rule: 3 mW for an
+extracted parasitics, at the typical corner, at 1.0 GHz
+(``runs/power.rst`` describes the method; these figures are the power
+ratios step of the release run, ``scripts/power_ratios.sh``). The SRAMs follow the specification's rule: 3 mW for an
 SRAM accessed every cycle, scaled by its enable duty, and 0.05 mW otherwise.
 
 ==========  ==========  ==========  ==========  =============  =====
 Run         Cells (mW)  SRAMs (mW)  Total (mW)  Ratio          Limit
 ==========  ==========  ==========  ==========  =============  =====
-workload    66.3        32.2        98.5        1              n/a
-partial     36.0        14.9        50.8        0.516          0.60
-idle        2.61        2.60        5.21        0.053          0.15
-mbist       14.6        17.3        31.9        n/a            n/a
+workload    65.8        32.2        98.0        1              n/a
+partial     35.9        14.9        50.8        0.518          0.60
+idle        2.53        2.60        5.13        0.052          0.15
+mbist       14.2        17.3        31.5        n/a            n/a
 ==========  ==========  ==========  ==========  =============  =====
 
 The partial run enables lanes 0 and 1. No SRAM is enabled while the block is
 idle or in a disabled lane. Over its whole workload run, sign-off gives
-96.2 mW, which is the power of the IR analysis.
+96.22 mW at 1.0 GHz and 105.72 mW at 1.1 GHz, which is the power of
+the IR analysis.
 
 Test
 ----
@@ -294,30 +301,32 @@ Scan is full scan with mux-D flops, in 20 chains at the block's ports. Lane
 16 to 19. The six flops of the reset synchronizer, which reset
 asynchronously, are on no chain. Chains may invert, because the scan flop has
 only an inverting output. Inside a chain the flops follow the clock tree,
-leaf by leaf, so that a shift needs almost no hold delay (11 scan inputs of
-a lane and 17 of the top sit behind a hold cell). The flop order is in the
+leaf by leaf, so that a shift needs almost no hold delay (14 scan inputs of
+a lane and 20 of the top sit behind a hold cell). The flop order is in the
 netlist, and a test program must take it from there.
 
 ==================================  ==========  =========
 Chains (``scan_in``, ``scan_out``)  Flops each  Inverting
 ==================================  ==========  =========
 0 to 15 (lanes)                     1,447       yes
-16 and 18 (top)                     1,504       no
+16 (top)                            1,519       yes
 17 and 19 (top)                     1,505       yes
+18 (top)                            1,504       no
 ==================================  ==========  =========
 
 The lengths and polarities come from the scan flush of the final netlists
-of the signed-off run, which shifted a pattern
-through all 20 chains in 1,589 cycles at 100 MHz. To shift, hold
-``test_mode`` and ``scan_en`` at 1 and run ``clk`` at 100 MHz. A load of the
-longest chain takes 1,505 cycles (15.05 µs). Either pin at 1 opens every
+of the signed-off run, which shifted a pattern through all 20 chains in
+1,603 cycles at 100 MHz. Chain 16 holds the 15 registers that the
+functional ECO of release 1.3 added ahead of ``u_ingress.expect_sov``. To
+shift, hold ``test_mode`` and ``scan_en`` at 1 and run ``clk`` at 100 MHz.
+A load of the longest chain takes 1,519 cycles (15.19 µs). Either pin at 1 opens every
 clock gate, and in functional use both must be 0. Only the functional mode
 (both 0) and shift (both 1) are timed, so a capture cycle with ``test_mode``
 at 1 and ``scan_en`` at 0 has no timing mode of its own.
 
 The memory test runs March C- on all 52 SRAMs in 12 steps of 2,560 cycles.
 Step n tests SRAM n of every lane and, for n < 4, prompt FIFO SRAM n. It
-draws 31.9 mW (``runs/hold_recovery.rst``), a third of the workload.
+draws 31.5 mW (power ratios step of the release run), a third of the workload.
 
 =================  =====================================================
 Pin                Behaviour
@@ -396,12 +405,12 @@ again, so that the budgets counted from the mean register arrival become
 plain numbers. The kit's extraction rules have a single corner, so the three
 SPEF files are the same.
 
-In the release run of release 1.3 (commit 2378b02) the sessions that wrote
-the top's views, at the layout's period of 909 ps and from the constraints
-without the driving cell, reported a setup slack of 20.4 ps (SS), 149.5 ps
-(TT) and 192.4 ps (FF), against 27.4 ps, 138.7 ps and 193.3 ps for release
-1.2's top. The lane's views are release 1.2's (23.3 ps, 90.0 ps and
-124.4 ps). The figures of release 1.1 are in ``runs/handoff.rst``.
+In the release run of release 1.4 the sessions that wrote the views, at
+the layout's period of 909 ps and from the constraints without the driving
+cell, reported a setup slack of 17.2 ps (SS), 149.0 ps (TT) and 191.9 ps
+(FF) for the top, and 23.3 ps, 90.0 ps and 124.4 ps for the lane. The
+views carry the SRAM's derated setup and hold checks; the lane's slow view
+gives a minimum period of 873.0 ps, against 870.9 ps without them.
 
 What is estimated
 -----------------
@@ -424,19 +433,22 @@ What is estimated
 Status
 ------
 
-Release 1.3 is commit 2378b02. Its layout is release 1.2's, with a
-functional ECO of the top and release 1.2's lanes unchanged
-(``runs/function_eco.rst``). The run of that commit gave SIGNOFF PASS at
-both levels and grades, the top's 1.0 GHz run in a second run on the same
-build after the first was killed for memory, and every own check passed
-(``runs/release.rst``); the release runs with the release bars have not
-been made. The pins, the outline, the floorplan, the power grid, the clock tree
-and the budgets are release 1.2's. What changed at the ports: the memory
+Release 1.4 is commit 198df7b. Its constraints derate the SRAM's setup and
+hold checks by 10% as well as its delays (``runs/sram_derate.rst``). Its
+lanes are release 1.2's layout, unchanged by the post-route repair on the
+new constraints; its top is release 1.3's functional ECO of release 1.2's
+top, patched anew from synthesis on the new constraints, with two hold
+cells swapped for faster ones. One clean run of that commit gave SIGNOFF
+PASS at both levels and grades, and every own check passed; the sign-off command with the release bars then passed at both levels and grades on the same build (``runs/release.rst``). At 1.1 GHz sign-off gives 105.72 mW in the workload; plan the supply for that grade's power.
+The pins, the outline, the floorplan, the power grid, the clock tree and
+the budgets are release 1.2's. What changed at the ports since release 1.2,
+in release 1.3 (commit 2378b02, ``runs/function_eco.rst``): the memory
 test is taken only with both stream valids quiet (Runoff-OSEM interface,
 Memory test), the three handshake outputs fall asynchronously with
 ``rst_n`` and your sources and sink must share the block's reset (Reset),
 the prompt FIFO takes exactly 2,048 entries, and views are framed by count,
-so ``img_tlast`` on an image beat is not read (Image stream). Release 1.1
+so ``img_tlast`` on an image beat is not read (Image stream). Release 1.3
+(commit 2378b02), release 1.1
 (commit 2239f49, ``runs/hold_recovery.rst``) and release 1.0 (commit
 6fd96f9, ``runs/signoff_clean.rst``) are unchanged at their commits and
 build with the same command there.

@@ -1,6 +1,148 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 198df7b. Its constraints derate the SRAM's setup and
+hold checks by 10% at every corner as well as its delays
+(``sram_derate.rst``). Its lanes are release 1.2's routed lane, which the
+post-route repair on the new constraints left unchanged, with its netlist,
+parasitics and timing views written again; its top is release 1.3's
+functional ECO of release 1.2's routed top, patched from synthesis on the
+new constraints, with two hold cells swapped for faster ones by the
+post-route repair. One ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 198df7b, with an empty
+build folder and no folder of locked files beside it, rebuilt release 1.2,
+repaired the lane, patched and repaired the top and ran sign-off at both
+levels and grades and every own check, in 2 hours 6 minutes, and ended::
+
+  signoff steps: all passed
+
+=====  =====  ======================================================================
+Grade  Level  Verdict (run with ``--record``)
+=====  =====  ======================================================================
+1.0    lane   ``SIGNOFF PASS runoff_lane: 27 passed; not applicable: lock, frozen,
+              antenna, rebuilt, levels, faults, record``
+1.0    top    ``SIGNOFF PASS runoff: 29 passed; not applicable: lock, antenna, rebuilt,
+              faults, record``
+1.1    lane   ``SIGNOFF PASS runoff_lane_1p1ghz: 27 passed; not applicable: lock,
+              frozen, antenna, rebuilt, levels, faults, record``
+1.1    top    ``SIGNOFF PASS runoff_1p1ghz: 29 passed; not applicable: lock, antenna,
+              rebuilt, faults, record``
+=====  =====  ======================================================================
+
+On that run's build, the sign-off command was run again at each level and
+grade with the release bars (``signoff run signoff/NAME.toml --release``,
+each with its own ``--out`` under ``build/release``), comparing every
+figure with ``runs/signoff.csv`` as the run recorded it. Nothing is
+pending.
+
+=====  =====  ======================================================================
+Grade  Level  Verdict (``--release``)
+=====  =====  ======================================================================
+1.0    lane   ``SIGNOFF PASS runoff_lane: 28 passed; not applicable: lock, frozen,
+              antenna, rebuilt, levels, faults``
+1.0    top    ``SIGNOFF PASS runoff: 30 passed; not applicable: lock, antenna,
+              rebuilt, faults``
+1.1    lane   ``SIGNOFF PASS runoff_lane_1p1ghz: 28 passed; not applicable: lock,
+              frozen, antenna, rebuilt, levels, faults``
+1.1    top    ``SIGNOFF PASS runoff_1p1ghz: 30 passed; not applicable: lock,
+              antenna, rebuilt, faults``
+=====  =====  ======================================================================
+
+The record check compared 18 figures at the lane and 19 at the top, at
+each grade, and passed; the levels check of each top found the lane's run
+at the same grade passing. The lock check does not apply in a clone that
+stands alone; ``signoff lock`` in the working copy gave ``LOCK PASS``.
+
+At the top the frozen check against the rebuilt start counted 144 added, 15 removed, 5 resized, 3 moved, 311 nets rerouted,
+and passed with the 35 names of the configurations' ``except`` lists.
+Equivalence of the patched netlist with the new synthesis and with the RTL,
+and the gate-level runs of the bench on both netlists, passed at both
+grades.
+
+The start's own sign-off timing and wiring, read with release 1.2's lane
+and constraints, equalled release 1.2's record (``scripts/start_check.py``)::
+
+  start check: 1p0ghz cell_area_um2 3821.33 against 3821.33: equal
+  start check: 1p0ghz wire_length_um 292187 against 292187: equal
+  start check: 1p0ghz setup_slack_ns 0.115392 against 0.115392: equal
+  start check: 1p0ghz hold_slack_ns 0.004843 against 0.004843: equal
+  start check: 1p1ghz cell_area_um2 3821.33 against 3821.33: equal
+  start check: 1p1ghz wire_length_um 292187 against 292187: equal
+  start check: 1p1ghz setup_slack_ns 0.024392 against 0.024392: equal
+  start check: 1p1ghz hold_slack_ns 0.004843 against 0.004843: equal
+  start check: PASS, the start equals release 1.2
+
+Every own check passed: the scan flush of all 20 chains of the top and the
+lane's, the shares (6,033 scan flops at the top, 98.2% of flops gated,
+1.4% SLVT), word lengths, the four-state reset, the memory test of the
+final netlists with and without a stuck bit, the floorplan checks, flat
+timing in both modes at both grades, and the power ratios at 1,000 ps and
+909 ps (``POWER_RATIOS PASS`` at each). Flat timing::
+
+  1p0ghz: flat timing: func slow setup_wns_ps 97.1, setup_tns_ps 0.0, hold_wns_ps 19.0, hold_tns_ps 0.0
+  1p0ghz: flat timing: func fast setup_wns_ps 286.6, setup_tns_ps 0.0, hold_wns_ps 4.8, hold_tns_ps 0.0
+  1p0ghz: flat timing: shift slow setup_wns_ps 944.3, setup_tns_ps 0.0, hold_wns_ps 40.4, hold_tns_ps 0.0
+  1p0ghz: flat timing: shift fast setup_wns_ps 971.3, setup_tns_ps 0.0, hold_wns_ps 15.2, hold_tns_ps 0.0
+  1p1ghz: flat timing: func slow setup_wns_ps 6.1, setup_tns_ps 0.0, hold_wns_ps 19.0, hold_tns_ps 0.0
+  1p1ghz: flat timing: func fast setup_wns_ps 195.6, setup_tns_ps 0.0, hold_wns_ps 4.8, hold_tns_ps 0.0
+  1p1ghz: flat timing: shift slow setup_wns_ps 853.3, setup_tns_ps 0.0, hold_wns_ps 40.4, hold_tns_ps 0.0
+  1p1ghz: flat timing: shift fast setup_wns_ps 880.3, setup_tns_ps 0.0, hold_wns_ps 15.2, hold_tns_ps 0.0
+
+The clock report of the final databases (``make clock-report``)::
+
+  clock tree of runoff at final: 6039 registers, 4 SRAMs, 353 port registers
+  slow  insertion delay: mean 452.1 ps, register arrivals 439.1 to 469.7 ps (skew 30.5 ps), early to late 406.2 to 501.4 ps
+  slow  SRAM clock pins: 55.2 to 96.8 ps from the register mean
+  slow  block clock pins: -234.1 to -233.6 ps from the register mean, before the blocks' own delay
+  slow  port registers: worst -10.4 ps from the mean (u_ratio_unit.u_out.taken$_DFF_P_), 0 beyond 30 ps
+  fast  insertion delay: mean 273.9 ps, register arrivals 263.0 to 285.0 ps (skew 22.1 ps), early to late 245.9 to 305.2 ps
+  fast  SRAM clock pins: 45.9 to 72.6 ps from the register mean
+  fast  block clock pins: -134.3 to -133.9 ps from the register mean, before the blocks' own delay
+  fast  port registers: worst 7.5 ps from the mean (u_ratio_unit.u_out.rat_tvalid$_DFF_P_), 0 beyond 30 ps
+  clock tree of runoff_lane at final: 5788 registers, 12 SRAMs, 119 port registers
+  slow  insertion delay: mean 256.8 ps, register arrivals 250.7 to 266.3 ps (skew 15.6 ps), early to late 225.6 to 290.1 ps
+  slow  SRAM clock pins: -1.3 to 7.9 ps from the register mean
+  slow  port registers: worst 7.4 ps from the mean (u_ctrl.busy$_SDFF_PP0_), 0 beyond 30 ps
+  fast  insertion delay: mean 146.9 ps, register arrivals 140.3 to 156.6 ps (skew 16.2 ps), early to late 127.9 to 168.0 ps
+  fast  SRAM clock pins: 0.1 to 10.3 ps from the register mean
+  fast  port registers: worst 6.2 ps from the mean (u_ctrl.bin_valid$_SDFF_PP0_), 0 beyond 30 ps
+
+``scripts/port_logic.py`` on the final top netlist, the source of the
+interface's list of inputs that pass through logic::
+
+  port logic: 191 input bits of runoff in runoff/final.v
+  port logic: img_tvalid ends at 9 register or macro pins: \prm_tready$_DFF_P_/D, \u_ingress.count[0]$_DFF_P_/D, \u_ingress.count[1]$_DFF_P_/D, \u_ingress.g_entry[0].u_gate.u_icg/ENA, \u_ingress.g_entry[1].u_gate.u_icg/ENA, \u_ingress.img_tready$_DFF_P_/D, \u_ingress.valid_seen$_SDFF_PP0_/D, \u_ingress.write_pointer$_DFFE_PP_/D, \u_mbist.state[0]$_DFFE_PP_/D
+  port logic: prm_tvalid ends at 6 register or macro pins: \prm_tready$_DFF_P_/D, \prompt_seen$_SDFF_PP0_/D, \prompt_valid$_SDFF_PP0_/D, \u_ingress.img_tready$_DFF_P_/D, \u_mbist.state[0]$_DFFE_PP_/D, \u_prompt_gate.u_icg/ENA
+  port logic: rat_tready ends at 3 register or macro pins: \u_ratio_unit.u_out.taken$_DFF_P_/D, \u_ratio_unit.u_out.u_port_gate.u_icg/ENA, \u_ratio_unit.u_out.u_track_gate.u_icg/ENA
+  port logic: 186 input bits reach only registers, 5 reach logic first
+
+Earlier runs of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Commit b5d84bf (the derate and the lane's repair): the flat timing at
+  1.1 GHz missed by 3.0 ps on ``img_tvalid`` to ``img_tready``
+  (``sram_derate.rst``); the run was stopped after the lane's sign-off
+  had started. Commit dfeab32 lets the post-route repair swap hold cells.
+- Commit dfeab32: four own checks of the first wave failed at once on
+  cell models that two of them, writing one temporary file side by side,
+  had left without the cells (``no module ... is named
+  SDFHx1_ASAP7_75t_L``), and the power ratios at 1.0 GHz failed on the
+  same file; commit 0597f6d writes it atomically. The four checks, run
+  again by hand with that fix on the same build, passed. The top's
+  sign-off at 1.0 GHz gave ``SIGNOFF FAIL runoff (not signed off): 28
+  passed; failed: frozen``: the ECO had legalized ``img_tready``'s wider
+  cell one site aside, and commit 198df7b names it with the other two
+  registers that gain a clear; the frozen check alone, run again on that
+  build with it, passed. During the top's 1.1 GHz sign-off, which ran
+  beside the run above, the machine's memory limit killed one Python
+  process (kernel log, 01:07), and the run was then stopped to leave the
+  memory to the run above, whose every step passed.
+- A clean run of commit 0597f6d was stopped in its functional ECO stage
+  when the frozen check's failure above was found.
+
 Release 1.3
 -----------
 
@@ -55,10 +197,8 @@ timing in both modes at both grades, and the power ratios at 1,000 ps and
 
 Commit 3f671cb changes only the Makefile: it runs each grade's top run in a
 wave of its own beside that grade's power ratios, so that the machine's
-memory holds them. No whole run of that commit has been made. The release
-runs (``--release``) at both grades and levels on this build have not been
-made either, and ``runs/signoff.csv`` holds the rows that the runs above
-recorded.
+memory holds them; release 1.4's run was the first whole run with those
+waves. The release runs (``--release``) of release 1.3 were not made.
 
 Earlier runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

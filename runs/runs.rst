@@ -494,3 +494,47 @@ recorded. The record named in the last column says what the run decided.
      - 21,453
      - 542.7 x 271.4
      - release.rst
+   * - lane
+     - post-route repair on the derated constraints, release 1.4 (909 ps)
+     - 198df7b
+     - +5.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 27,531
+     - 192.8 x 128.5
+     - sram_derate.rst
+   * - top
+     - post-route repair with the hold-cell swap, release 1.4 (909 ps)
+     - 198df7b
+     - +17.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,431
+     - 542.7 x 271.4
+     - sram_derate.rst
+   * - top
+     - sign-off at 1.0 GHz, release 1.4
+     - 198df7b
+     - +109.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,431
+     - 542.7 x 271.4
+     - release.rst
+   * - top
+     - sign-off at 1.1 GHz, release 1.4
+     - 198df7b
+     - +18.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,431
+     - 542.7 x 271.4
+     - release.rst

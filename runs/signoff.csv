@@ -3,7 +3,7 @@ runoff,bench_cycles,44638
 runoff,bench_idle_end_ns,17250
 runoff,bench_idle_start_ns,12250
 runoff,bench_view_cycles,8243
-runoff,cell_area_um2,3839.56
+runoff,cell_area_um2,3837.56
 runoff,core_area_um2,145508
 runoff,die_area_um2,147262
 runoff,excepted_endpoints,28
@@ -11,16 +11,16 @@ runoff,exceptions,8
 runoff,hold_slack_ns,0.004848
 runoff,max_delays_ns,1
 runoff,period_ns,1
-runoff,power_mw,96.2269
-runoff,setup_slack_ns,0.107191
-runoff,synth_cells,17193
+runoff,power_mw,96.2247
+runoff,setup_slack_ns,0.109449
+runoff,synth_cells,17137
 runoff,timed_endpoints,25794
-runoff,wire_length_um,294060
+runoff,wire_length_um,294321
 runoff_1p1ghz,bench_cycles,44638
 runoff_1p1ghz,bench_idle_end_ns,17250
 runoff_1p1ghz,bench_idle_start_ns,12250
 runoff_1p1ghz,bench_view_cycles,8243
-runoff_1p1ghz,cell_area_um2,3839.56
+runoff_1p1ghz,cell_area_um2,3837.56
 runoff_1p1ghz,core_area_um2,145508
 runoff_1p1ghz,die_area_um2,147262
 runoff_1p1ghz,excepted_endpoints,28
@@ -28,11 +28,11 @@ runoff_1p1ghz,exceptions,8
 runoff_1p1ghz,hold_slack_ns,0.004848
 runoff_1p1ghz,max_delays_ns,0.909
 runoff_1p1ghz,period_ns,0.909
-runoff_1p1ghz,power_mw,105.724
-runoff_1p1ghz,setup_slack_ns,0.016191
-runoff_1p1ghz,synth_cells,17193
+runoff_1p1ghz,power_mw,105.722
+runoff_1p1ghz,setup_slack_ns,0.018449
+runoff_1p1ghz,synth_cells,17137
 runoff_1p1ghz,timed_endpoints,25794
-runoff_1p1ghz,wire_length_um,294060
+runoff_1p1ghz,wire_length_um,294321
 runoff_lane,bench_cycles,44638
 runoff_lane,bench_idle_end_ns,17250
 runoff_lane,bench_idle_start_ns,12250
