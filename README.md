@@ -184,9 +184,10 @@ Weaknesses that the runs show:
   synchronizer and the recovery checks, not on a measured delay.
 - The clears follow the reset synchronizer, which no test pin overrides;
   the tester must hold `rst_n` high through shift.
-- `prm_tready`'s register is clocked 1.1 ps before the earliest of the
-  top's other 38 registers at SS; every other new or replaced register
-  lies within its module's range (`runs/function_eco.rst`).
+- `prm_tready`'s register is clocked 0.9 ps before the earliest of the
+  top's other 38 registers at SS (477.0 against 477.9 ps in release 1.4's
+  run); every other new or replaced register lies within its module's
+  range (`reports/function_eco_clock.rpt`, `runs/function_eco.rst`).
 - The functional ECO's list of changes in `reports/function_eco.rpt` is
   replaced by the stage's summary report of the same name; its counts
   stand only in the stage's log and in sign-off's frozen check.
